@@ -694,8 +694,11 @@ reset, so the synchronous reset reaches the registers behind the gates.
 
 ``pix_ready`` is low at every edge at which the synchronised pixel reset is active, so
 no pixel is taken at an edge at which the logic behind it is cleared or held. Because
-``pix_ready`` is a register, it is cleared from the first flop of the reset synchroniser,
-one edge ahead of the rest of the clk_pix logic. After the reset it stays low until a
+``pix_ready`` is a register, it is cleared from the output of the two-flop reset
+synchroniser. A third register drives the reset of the rest of the clk_pix logic, so
+``pix_ready`` falls one edge ahead of it. Counting the first edge that samples
+``rst_pix_n`` low as edge 1, ``pix_ready`` is low after edge 3 and the logic is cleared
+from edge 4. After the reset it stays low until a
 configuration has arrived. ``quad_valid`` falls at the first edge of the synchronised
 reset and stays low while the reset is active.
 
