@@ -40,7 +40,8 @@
       "+test=reset_ahb",
       "+test=reset_min +seed=3",
       "+test=ahb",
-      "+test=config"
+      "+test=config",
+      "+test=periods"
     ]
   },
   "spec": "doc/plan.rst",

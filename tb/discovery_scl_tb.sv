@@ -425,6 +425,275 @@ module discovery_scl_tb;
     return $sformatf("top %010h bot %010h sof %b eol %b", value[39:0], value[79:40], value[80], value[81]);
   endfunction
 
+  // Interpolation model for frames that the bench makes itself
+  // It follows the specification's formulas at CURV_TERMS 6, the value that the case files were made with, and is
+  // checked against those files before it is trusted.
+  localparam int ModelMaxWidth = 48;
+  localparam int ModelMaxHeight = 8;
+  localparam int CurvTerms = 6;
+
+  int model_width = ModelMaxWidth;
+  int model_height = ModelMaxHeight;
+  int model_plane [3][ModelMaxHeight][ModelMaxWidth];
+  int model_below [3][ModelMaxWidth + 5];
+  int model_above [3][ModelMaxWidth + 5];
+  logic [81:0] model_quads [ModelMaxWidth * ModelMaxHeight];
+
+  // Term centres as row and column offsets, in the specification's order
+  localparam int DiagonalARow [8] = '{0, 0, 1, 1, 1, 0, 0, 1};
+  localparam int DiagonalAColumn [8] = '{0, 1, 0, 1, -1, 2, -1, 2};
+  localparam int DiagonalBRow [8] = '{0, 0, 1, 1, 0, 1, 0, 1};
+  localparam int DiagonalBColumn [8] = '{0, 1, 0, 1, -1, 2, 2, -1};
+  localparam int VerticalBRow [8] = '{0, 1, 0, 0, 1, 1, 0, 1};
+  localparam int VerticalBColumn [8] = '{0, 0, -1, 1, -1, 1, -2, 2};
+  localparam int HorizontalARow [8] = '{0, 0, 1, 1, -1, -1, 0, 0};
+  localparam int HorizontalAColumn [8] = '{0, 1, 0, 1, 0, 1, -1, 2};
+  localparam int HorizontalBRow [8] = '{0, 0, 1, 1, 0, 0, 1, 1};
+  localparam int HorizontalBColumn [8] = '{0, 1, 0, 1, -1, 2, -1, 2};
+
+  function automatic int model_clamp(int value);
+    return (value < 0) ? 0 : ((value > 1023) ? 1023 : value);
+  endfunction
+
+  function automatic int model_cubic(int a, int b, int c, int d);
+    return model_clamp((9 * (b + c) - (a + d) + 8) >>> 4);
+  endfunction
+
+  function automatic int model_term(int a, int b, int c);
+    int value;
+    value = a - 2 * b + c;
+    return (value < 0) ? -value : value;
+  endfunction
+
+  // Decide with 0 for A, 1 for B and 2 for the blend
+  function automatic int model_decide(int sum_a, int sum_b, int ratio);
+    if (8 * sum_a < ratio * sum_b)
+      return 0;
+    if (8 * sum_b < ratio * sum_a)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic int model_pick(int decision, int value_a, int value_b);
+    case (decision)
+      0: return value_a;
+      1: return value_b;
+      default: return (value_a + value_b + 1) >> 1;
+    endcase
+  endfunction
+
+  // Read a clamped original, plane 0 being Y, 1 Cb and 2 Cr
+  function automatic int model_read(int plane, int row, int column);
+    row = (row < 0) ? 0 : ((row >= model_height) ? model_height - 1 : row);
+    column = (column < 0) ? 0 : ((column >= model_width) ? model_width - 1 : column);
+    return model_plane[plane][row][column];
+  endfunction
+
+  // Load one frame of beats and rebuild the chroma of odd columns
+  function automatic void model_load(int first_beat, int width, int height);
+    model_width = width;
+    model_height = height;
+    for (int row = 0; row < height; row++) begin
+      for (int column = 0; column < width; column++) begin
+        logic [19:0] pixel;
+        pixel = beat_memory[first_beat + row * width + column][19:0];
+        model_plane[0][row][column] = int'(pixel[9:0]);
+        if (column % 2 == 0)
+          model_plane[1][row][column] = int'(pixel[19:10]);
+        else
+          model_plane[2][row][column - 1] = int'(pixel[19:10]);
+      end
+      for (int column = 1; column < width; column += 2) begin
+        for (int plane = 1; plane < 3; plane++) begin
+          if (column < width - 1)
+            model_plane[plane][row][column] = (model_plane[plane][row][column - 1] +
+                                               model_plane[plane][row][column + 1] + 1) >> 1;
+          else
+            model_plane[plane][row][column] = model_plane[plane][row][column - 1];
+        end
+      end
+    end
+  endfunction
+
+  // Fill D(r+1/2, k+1/2) for k = -3 .. W+1, stored at k + 3
+  function automatic void model_diagonal_row(int r, int ratio);
+    for (int k = -3; k <= model_width + 1; k++) begin
+      int sum_a;
+      int sum_b;
+      int decision;
+      sum_a = 0;
+      sum_b = 0;
+      for (int n = 0; n < CurvTerms; n++) begin
+        int i;
+        int j;
+        i = r + DiagonalARow[n];
+        j = k + DiagonalAColumn[n];
+        sum_a += model_term(model_read(0, i + 1, j - 1), model_read(0, i, j), model_read(0, i - 1, j + 1));
+        i = r + DiagonalBRow[n];
+        j = k + DiagonalBColumn[n];
+        sum_b += model_term(model_read(0, i - 1, j - 1), model_read(0, i, j), model_read(0, i + 1, j + 1));
+      end
+      decision = model_decide(sum_a, sum_b, ratio);
+      for (int plane = 0; plane < 3; plane++) begin
+        model_below[plane][k + 3] = model_pick(decision,
+          model_cubic(model_read(plane, r + 2, k - 1), model_read(plane, r + 1, k), model_read(plane, r, k + 1),
+                      model_read(plane, r - 1, k + 2)),
+          model_cubic(model_read(plane, r - 1, k - 1), model_read(plane, r, k), model_read(plane, r + 1, k + 1),
+                      model_read(plane, r + 2, k + 2)));
+      end
+    end
+  endfunction
+
+  function automatic int model_d_term(int k);
+    return model_term(model_below[0][k + 2], model_below[0][k + 3], model_below[0][k + 4]);
+  endfunction
+
+  function automatic int model_row_term(int i, int j);
+    return model_term(model_read(0, i, j - 1), model_read(0, i, j), model_read(0, i, j + 1));
+  endfunction
+
+  function automatic int model_column_term(int i, int j);
+    return model_term(model_read(0, i - 1, j), model_read(0, i, j), model_read(0, i + 1, j));
+  endfunction
+
+  // Compute the quads of the loaded frame into model_quads
+  function automatic void model_frame(int ratio);
+    for (int r = 0; r < model_height; r++) begin
+      model_diagonal_row(r, ratio);
+      if (r == 0)
+        model_above = model_below;
+      for (int c = 0; c < model_width; c++) begin
+        int terms_a [8];
+        int sum_a;
+        int sum_b;
+        int decision;
+        int v [3];
+        int h;
+        logic [39:0] top;
+        logic [39:0] bot;
+
+        // V(r+1/2, c)
+        terms_a[0] = model_d_term(c - 1);
+        terms_a[1] = model_d_term(c);
+        terms_a[2] = model_row_term(r, c);
+        terms_a[3] = model_row_term(r + 1, c);
+        terms_a[4] = model_d_term(c - 2);
+        terms_a[5] = model_d_term(c + 1);
+        terms_a[6] = model_row_term(r - 1, c);
+        terms_a[7] = model_row_term(r + 2, c);
+        sum_a = 0;
+        sum_b = 0;
+        for (int n = 0; n < CurvTerms; n++) begin
+          sum_a += terms_a[n];
+          sum_b += model_column_term(r + VerticalBRow[n], c + VerticalBColumn[n]);
+        end
+        decision = model_decide(sum_a, sum_b, ratio);
+        for (int plane = 0; plane < 3; plane++)
+          v[plane] = model_pick(decision,
+            model_cubic(model_below[plane][c + 1], model_below[plane][c + 2], model_below[plane][c + 3],
+                        model_below[plane][c + 4]),
+            model_cubic(model_read(plane, r - 1, c), model_read(plane, r, c), model_read(plane, r + 1, c),
+                        model_read(plane, r + 2, c)));
+
+        // H(r, c+1/2)
+        sum_a = 0;
+        sum_b = 0;
+        for (int n = 0; n < CurvTerms; n++) begin
+          sum_a += model_row_term(r + HorizontalARow[n], c + HorizontalAColumn[n]);
+          sum_b += model_column_term(r + HorizontalBRow[n], c + HorizontalBColumn[n]);
+        end
+        decision = model_decide(sum_a, sum_b, ratio);
+        h = model_pick(decision,
+          model_cubic(model_read(0, r, c - 1), model_read(0, r, c), model_read(0, r, c + 1), model_read(0, r, c + 2)),
+          (model_above[0][c + 3] + model_below[0][c + 3] + 1) >> 1);
+
+        top = {10'(model_read(2, r, c)), 10'(h), 10'(model_read(1, r, c)), 10'(model_read(0, r, c))};
+        bot = {10'(v[2]), 10'(model_below[0][c + 3]), 10'(v[1]), 10'(v[0])};
+        model_quads[r * model_width + c] = {c == model_width - 1, r == 0 && c == 0, bot, top};
+      end
+      model_above = model_below;
+    end
+  endfunction
+
+  // Check the model against every whole frame of a case made by the reference model
+  function automatic void model_check_case(int id);
+    int size;
+    int wrong;
+    size = case_width[id] * case_height[id];
+    if (case_width[id] > ModelMaxWidth || case_height[id] > ModelMaxHeight || case_beats[id] != case_quads[id]) begin
+      note_error($sformatf("the bench's model cannot take case %s", case_name[id]));
+      return;
+    end
+    wrong = 0;
+    for (int frame = 0; frame < case_frames[id]; frame++) begin
+      model_load(case_beat_base[id] + frame * size, case_width[id], case_height[id]);
+      model_frame(case_blend[id]);
+      for (int i = 0; i < size; i++) begin
+        if (model_quads[i] !== quad_memory[case_quad_base[id] + frame * size + i]) begin
+          wrong++;
+          if (wrong <= 3)
+            note_error($sformatf("bench model differs at %s: model %s, case file %s", quad_place(id, frame * size + i),
+                                 quad_text(model_quads[i]), quad_text(quad_memory[case_quad_base[id] + frame * size + i])));
+        end
+      end
+    end
+    $display("[%s] bench model agrees with case %s on %0d of %0d quads", now(), case_name[id],
+             case_quads[id] - wrong, case_quads[id]);
+  endfunction
+
+  // Make a case of random frames, each with a column of alternating peaks and troughs at one edge
+  // Luma stays in bands with bit 8 clear and the peaks have bit 7 clear, so the curvature terms of the clamped
+  // columns past each edge meet carry patterns that the other cases never reach.
+  task automatic make_peaks_case(input string name, output int id);
+    int unsigned state;
+    int width;
+    int height;
+    int size;
+    if (case_count == MaxCases)
+      fail_now("too many cases for the bench's case table");
+    id = case_count;
+    case_count++;
+    width = ModelMaxWidth;
+    height = ModelMaxHeight;
+    size = width * height;
+    case_name[id] = name;
+    case_width_words[id] = width / 6;
+    case_width[id] = width;
+    case_height[id] = height;
+    case_blend[id] = 7;
+    case_frames[id] = 2;
+    case_beat_base[id] = beat_fill;
+    case_beats[id] = 2 * size;
+    case_quad_base[id] = quad_fill;
+    case_quads[id] = 2 * size;
+    state = 32'h6D2B_79F5;
+    for (int frame = 0; frame < 2; frame++) begin
+      int band;
+      int edge_column;
+      band = (frame == 0) ? 0 : 512;
+      edge_column = (frame == 0) ? 0 : width - 1;
+      for (int row = 0; row < height; row++) begin
+        for (int column = 0; column < width; column++) begin
+          int luma;
+          state = xorshift(state);
+          luma = band + int'(state % 256);
+          if (column == edge_column)
+            luma = (row % 2 == 1) ? band + 96 + int'(state % 32) : band + int'(state % 64);
+          beat_memory[beat_fill] = {column == width - 1, row == 0 && column == 0, 10'(state >> 8), 10'(luma)};
+          beat_fill++;
+        end
+      end
+      model_load(case_beat_base[id] + frame * size, width, height);
+      model_frame(case_blend[id]);
+      for (int i = 0; i < size; i++)
+        quad_memory[quad_fill + i] = model_quads[i];
+      quad_fill += size;
+    end
+    classify_beats(id);
+    $display("[%s] case %s made by the bench: %0d x %0d, BLEND %0d, %0d frames", now(), name, width, height,
+             case_blend[id], case_frames[id]);
+  endtask
+
   // Start clocks at random phases
   task automatic start_clocks();
     real pix_phase;
@@ -499,10 +768,38 @@ module discovery_scl_tb;
   int ahb_output_errors = 0;
 
   always @(posedge clk_ahb)
-    ahb_reset_sampled <= ~ahb_hresetn;
+    ahb_reset_sampled <= ~ahb_hresetn & ~test_mode;
+
+  // Time STATUS reads after a pixel reset
+  // The status sender waits 15 clk_pix cycles after its own reset before it loads a word, and the word then needs
+  // two clk_ahb edges through the synchroniser, so a read taken earlier must still show the flags of before the reset.
+  localparam real AhbPeriodNs = 2.5;
+  localparam int StatusSettleCycles = 15;
+
+  bit status_watch = 0;
+  real status_fresh_ns = 0.0;
+  logic status_read_taken = 1'b0;
+  real status_read_ns = 0.0;
+  int status_fresh_reads = 0;
+  real status_fresh_first_ns = 0.0;
+
+  always @(posedge clk_ahb) begin
+    status_read_taken <= ahb_hresetn & ahb_hsel & ahb_hready & ahb_htrans[1] & ~ahb_hwrite &
+                         (ahb_haddr[11:2] == AddrStatus[11:2]);
+    status_read_ns <= $realtime;
+  end
 
   always @(negedge clk_ahb) begin
     ahb_cycle++;
+    if (status_watch && status_read_taken && (ahb_hrdata & ErrorMask) == '0) begin
+      if (status_fresh_reads == 0)
+        status_fresh_first_ns = status_read_ns;
+      status_fresh_reads++;
+      if (status_read_ns < status_fresh_ns)
+        note_error($sformatf("STATUS read at %0.3f ns shows the flags cleared by a pixel reset, before %0.3f ns %s",
+                             status_read_ns, status_fresh_ns,
+                             "(the status sender's wait after the reset and two clk_ahb synchroniser edges)"));
+    end
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || (ahb_reset_sampled && ahb_hrdata !== '0)) begin
       ahb_output_errors++;
       if (ahb_output_errors <= 5)
@@ -650,6 +947,8 @@ module discovery_scl_tb;
         if (pix_reset_tail <= 2)
           ready_window = 1;
         if (pix_reset_tail == 3) begin
+          if (status_watch)
+            status_fresh_ns = $realtime - pix_period_ns / 2.0 + StatusSettleCycles * pix_period_ns + 2 * AhbPeriodNs;
           pix_reset_state = 0;
           pix_reset_acted = 1;
           source_stale = 0;
@@ -834,7 +1133,7 @@ module discovery_scl_tb;
       if (case_width[id] > longest)
         longest = case_width[id];
     end
-    return 4 * (longest + 64) + 3000;
+    return 4 * (longest + 64) + 3000 + 3 * source_gap;
   endfunction
 
   task automatic wait_pixel_cycles(int count);
@@ -940,6 +1239,19 @@ module discovery_scl_tb;
   task automatic pix_reset_end();
     while (pix_reset_state != 0)
       @(negedge clk_pix);
+  endtask
+
+  // Pulse rst_pix_n with test_mode high, which must hold the synchronised reset off
+  // test_mode stays high until the synchroniser has taken rst_pix_n high again.
+  task automatic pix_reset_in_test_mode(int clock_edges);
+    @(negedge clk_pix);
+    test_mode = 1'b1;
+    rst_pix_n = 1'b0;
+    $display("[%s] rst_pix_n falls for %0d clk_pix edges with test_mode high", now(), clock_edges);
+    repeat (clock_edges) @(negedge clk_pix);
+    rst_pix_n = 1'b1;
+    repeat (4) @(negedge clk_pix);
+    test_mode = 1'b0;
   endtask
 
   // Queue AHB-Lite operations
@@ -1284,6 +1596,15 @@ module discovery_scl_tb;
     if (cositing_checked != case_height[cositing_case])
       note_error($sformatf("co-siting checked on %0d quads, expected %0d", cositing_checked,
                            case_height[cositing_case]));
+
+    // Check the bench's model, then run its own frames
+    foreach (names[i])
+      model_check_case(case_id(names[i]));
+    id = case_id("peaks");
+    configure(id);
+    set_timing(FixedGap, 8, 0, ReadyHigh, 1);
+    queue_case(id);
+    wait_quads("peaks");
   endtask
 
   // Find the co-siting frame
@@ -1305,6 +1626,69 @@ module discovery_scl_tb;
       end
     end
     fail_now("the chroma case holds no co-siting frame (C 100 before column 20, 200 from it)");
+  endtask
+
+  // Check that every quad of a frame is taken two line periods and 19 clocks after its pixel
+  function automatic void check_line_latency(int id, int frame, string what);
+    int width;
+    int height;
+    int beat_base;
+    int quad_base;
+    int period;
+    int wrong;
+    width = case_width[id];
+    height = case_height[id];
+    beat_base = case_beat_base[id] + frame * width * height;
+    quad_base = case_quad_base[id] + frame * width * height;
+    period = accept_cycle[beat_base + width] - accept_cycle[beat_base];
+    for (int row = 2; row < height; row++) begin
+      if (accept_cycle[beat_base + row * width] - accept_cycle[beat_base + (row - 1) * width] != period)
+        note_error($sformatf("%s: row %0d started %0d cycles after the row before, not at the period of %0d", what, row,
+                             accept_cycle[beat_base + row * width] - accept_cycle[beat_base + (row - 1) * width],
+                             period));
+    end
+    wrong = 0;
+    for (int i = 0; i < width * height; i++) begin
+      int latency;
+      latency = take_cycle[quad_base + i] - accept_cycle[beat_base + i];
+      if (latency != 2 * period + 19) begin
+        wrong++;
+        if (wrong <= 3)
+          note_error($sformatf("%s: quad at %s taken %0d cycles after its pixel, not 2 x %0d + 19 = %0d", what,
+                               quad_place(id, frame * width * height + i), latency, period, 2 * period + 19));
+      end
+    end
+    $display("[%s] %s: line period %0d, latency %0d on %0d of %0d quads", now(), what, period, 2 * period + 19,
+             width * height - wrong, width * height);
+  endfunction
+
+  // Run frames at several line periods
+  // The odd periods matter, because made rows are paced by the period that the window measures.
+  task automatic run_periods();
+    int edges_case;
+    int small_case;
+    int gaps [4];
+    start_run(8, 4);
+    edges_case = case_id("edges");
+    small_case = case_id("small");
+    gaps = '{9, 17, 45, 8};
+    foreach (gaps[i]) begin
+      set_timing(FixedGap, gaps[i], 0, ReadyHigh, 1);
+      configure(edges_case);
+      queue_frames(edges_case, 0, 1);
+      wait_quads($sformatf("edges at %0d clocks of blanking", gaps[i]));
+      check_line_latency(edges_case, 0, $sformatf("edges at %0d clocks of blanking", gaps[i]));
+      configure(small_case);
+      queue_frames(small_case, 0, 1);
+      wait_quads($sformatf("small at %0d clocks of blanking", gaps[i]));
+      check_line_latency(small_case, 0, $sformatf("small at %0d clocks of blanking", gaps[i]));
+    end
+
+    // Take a line period just over the nominal one
+    set_timing(FixedGap, 4001 - case_width[small_case], 0, ReadyHigh, 1);
+    queue_frames(small_case, 0, 1);
+    wait_quads("small at a 4,001-clock line");
+    check_line_latency(small_case, 0, "small at a 4,001-clock line");
   endtask
 
   // Run edges, chroma and lines with stalls
@@ -1347,6 +1731,8 @@ module discovery_scl_tb;
     int id;
     int size;
     int accepted_mark;
+    real earliest;
+    real latest;
     start_run(8, 4);
     id = case_id("small");
     size = case_width[id] * case_height[id];
@@ -1401,6 +1787,48 @@ module discovery_scl_tb;
     queue_frames(id, 0, 1);
     wait_quads("small once more");
     poll_status(FramesMask | ErrorMask, 2 << 16, 100, "FRAMES and flags after the long pixel reset");
+
+    // Run a frame through a pixel reset held off by test_mode
+    queue_frames(id, 0, 1);
+    wait_accepted(source_accepted + case_width[id] + 10);
+    pix_reset_in_test_mode(6);
+    wait_quads("small through a pixel reset held off by test_mode");
+    poll_status(FramesMask | ErrorMask, 3 << 16, 100, "FRAMES kept through a pixel reset held off by test_mode");
+
+    // Time the clearing of the flags after pixel resets at several offsets
+    earliest = 1.0e12;
+    latest = 0.0;
+    for (int trial = 0; trial < 24; trial++) begin
+      queue_beats(id, 1, 1);
+      wait_source_idle("a pixel without pix_sof");
+      poll_status(1 << SofMissing, 1 << SofMissing, 100, "SOF_MISSING before a pixel reset");
+      wait_pixel_cycles(trial);
+      status_fresh_ns = 1.0e12;
+      status_fresh_reads = 0;
+      status_watch = 1;
+      for (int i = 0; i < 48; i++)
+        push_read(AddrStatus);
+      fork
+        ahb_run();
+        begin
+          pix_reset_begin(4);
+          pix_reset_end();
+        end
+      join
+      status_watch = 0;
+      if (status_fresh_reads == 0)
+        poll_status(ErrorMask, 0, 100, "flags cleared by a pixel reset");
+      else begin
+        real delay;
+        delay = status_fresh_first_ns - (status_fresh_ns - StatusSettleCycles * pix_period_ns - 2 * AhbPeriodNs);
+        if (delay < earliest)
+          earliest = delay;
+        if (delay > latest)
+          latest = delay;
+      end
+    end
+    $display("[%s] cleared flags first read %0.1f to %0.1f ns after the synchronised pixel reset ended", now(),
+             earliest, latest);
   endtask
 
   // Reset the AHB side alone
@@ -1418,6 +1846,21 @@ module discovery_scl_tb;
     queue_frames(small_case, 0, 1);
     wait_quads("small before the resets");
     frames = 1;
+
+    // Keep the registers through an AHB reset held off by test_mode
+    @(negedge clk_ahb);
+    test_mode = 1'b1;
+    push_reset(3);
+    push_read(AddrWidth, case_width_words[small_case], field_mask(AddrWidth));
+    push_read(AddrHeight, case_height[small_case], field_mask(AddrHeight));
+    push_read(AddrBlend, case_blend[small_case], field_mask(AddrBlend));
+    push_read(AddrStatus, 0, PendingMask);
+    ahb_run();
+    @(negedge clk_ahb);
+    test_mode = 1'b0;
+    queue_frames(small_case, 0, 1);
+    wait_quads("small after an AHB reset held off by test_mode");
+    frames++;
 
     // Reset in each cycle of a configuration crossing
     for (int delay = 0; delay < 17; delay++) begin
@@ -1847,7 +2290,7 @@ module discovery_scl_tb;
 
     // Set the watchdog
     case (test_name)
-      "workload", "reset_ahb", "reset_min": limit_ns = 90000 * pix_period_ns + 20000.0;
+      "workload", "reset_ahb", "reset_min", "periods": limit_ns = 90000 * pix_period_ns + 20000.0;
       default: limit_ns = 60000 * pix_period_ns + 20000.0;
     endcase
     case (test_name)
@@ -1860,11 +2303,16 @@ module discovery_scl_tb;
       "reset_min": needed = '{"small", "edges", "blend0", "blend8"};
       "ahb": needed = '{"small", "lines"};
       "config": needed = '{"edges", "blend0", "blend8", "small"};
+      "periods": needed = '{"edges", "small"};
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     foreach (needed[i]) begin
       int id;
       load_case(needed[i], id);
+    end
+    if (test_name == "images") begin
+      int id;
+      make_peaks_case("peaks", id);
     end
 
     fork
@@ -1883,6 +2331,7 @@ module discovery_scl_tb;
       "reset_ahb": run_reset_ahb();
       "reset_min": run_reset_min();
       "ahb": run_ahb();
+      "periods": run_periods();
       default: run_config();
     endcase
 
