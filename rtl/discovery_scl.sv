@@ -1,7 +1,7 @@
 // Discovery-SCL top level
 
 module discovery_scl #(
-    parameter int CURV_TERMS = 6
+    parameter int CURV_TERMS = 8
 ) (
     input  logic         clk_pix,
     input  logic         clk_mem,

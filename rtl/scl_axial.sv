@@ -1,7 +1,7 @@
 // Axial interpolation pass
 
 module scl_axial #(
-  parameter int CURV_TERMS = 6
+  parameter int CURV_TERMS = 8
 ) (
   input  logic         clk,
   input  logic         rst,

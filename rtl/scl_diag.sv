@@ -1,7 +1,7 @@
 // Diagonal interpolation pass
 
 module scl_diag #(
-  parameter int CURV_TERMS = 6
+  parameter int CURV_TERMS = 8
 ) (
   input  logic         clk,
   input  logic         rst,

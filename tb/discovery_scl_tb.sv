@@ -426,11 +426,11 @@ module discovery_scl_tb;
   endfunction
 
   // Interpolation model for frames that the bench makes itself
-  // It follows the specification's formulas at CURV_TERMS 6, the value that the case files were made with, and is
+  // It follows the specification's formulas at CURV_TERMS 8, the value that the case files were made with, and is
   // checked against those files before it is trusted.
   localparam int ModelMaxWidth = 48;
   localparam int ModelMaxHeight = 8;
-  localparam int CurvTerms = 6;
+  localparam int CurvTerms = 8;
 
   int model_width = ModelMaxWidth;
   int model_height = ModelMaxHeight;
