@@ -1,0 +1,119 @@
+# Discovery-SCL
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BUILD ?= $(CURDIR)/build
+NUM_CORES ?= 8
+VT_LIST = LVT RVT SLVT
+
+TECH = $(BUILD)/tech
+WORK = $(BUILD)/orfs
+RESULTS = $(WORK)/results/asap7/discovery_scl/base
+VIEWS = $(BUILD)/discovery_scl
+
+.PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
+	model-test cases-check bench function reset-xcheck
+
+all: place
+
+# Technology set-up
+$(TECH)/setup.mk: flow/tech_setup.tcl
+	tclsh flow/tech_setup.tcl $(PLATFORM_DIR) $(TECH) $(VT_LIST)
+
+tech: $(TECH)/setup.mk
+
+-include $(TECH)/setup.mk
+
+# OpenROAD flow
+# The platform overwrites DONT_USE_CELLS, so the kit settings go on the command line.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	CTS_BUF_LIST="$(CTS_BUF_LIST)" \
+	TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" \
+	TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" \
+	TAP_CELL_NAME="$(TAP_CELL_NAME)" \
+	FILL_CELLS="$(FILL_CELLS)" \
+	HOLD_BUF_CELL="$(HOLD_BUF_CELL)" \
+	LAYER_PARASITICS_FILE="$(LAYER_PARASITICS_FILE)" \
+	STAGE_MARGINS_FILE="$(STAGE_MARGINS_FILE)"
+
+# The sign-off configuration reads the netlist and databases under $(VIEWS)
+synth: tech
+	$(ORFS) synth
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/1_2_yosys.v $(VIEWS)/synth.v
+
+floorplan: synth
+	$(ORFS) floorplan
+
+global-place: synth
+	$(ORFS) 3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(VIEWS)/placed.odb
+
+place: global-place
+	$(ORFS) place
+
+# Checks on the placed database
+# Both run in the flow's environment. check-place reads each mode's constraints on its own.
+CHECK_STAGE ?= 3_3_place_gp
+CHECK_MODES ?= func shift
+
+check-place: tech
+	for mode in $(CHECK_MODES); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
+			SCL_STAGE=$(CHECK_STAGE) SCL_MODE=$$mode || exit 1; \
+	done
+
+check-floorplan: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		SCL_STAGE=$(CHECK_STAGE)
+
+# Sign-off's constraint and tap checks on the globally placed database
+early:
+	signoff run signoff/discovery_scl.toml --early $(VIEWS)/placed.odb
+
+# Reference model and bench cases
+model-test:
+	python3 tests/test_model.py
+
+cases-check:
+	python3 tests/gen_cases.py $(BUILD)/cases
+	diff -r $(BUILD)/cases tests/cases
+
+# Sign-off's function group on the RTL
+SIGNOFF_CONFIG = signoff/discovery_scl.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j 6
+
+# Four-state reset simulation
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
+
+# Continuous integration: the flow through global placement and its checks
+# The flow's own timing reports are left out to save a minute or two.
+ci-place:
+	$(MAKE) --no-print-directory global-place SKIP_REPORT_METRICS=1
+	$(MAKE) --no-print-directory check-place check-floorplan
+
+# The function group runs beside the flow, since neither needs the other.
+ci:
+	$(MAKE) --no-print-directory model-test cases-check reset-xcheck
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory function > $(BUILD)/function.log 2>&1 & \
+	function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-place early; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat $(BUILD)/function.log; \
+	echo "ci: flow and early checks exit $$flow_status, function group exit $$function_status"; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0
+	@echo "ci: 6 passed, 0 failed"
+
+clean-flow:
+	rm -rf $(WORK) $(TECH) $(VIEWS)

@@ -1,0 +1,151 @@
+# ASAP7 technology set-up
+
+# Every list is taken from the installed kit, so a cell that it lacks stops the script.
+if {[llength $argv] < 3} {
+    puts stderr "usage: tclsh tech_setup.tcl PLATFORM_DIR OUT_DIR VT..."
+    exit 2
+}
+lassign $argv platform out
+set vts [lrange $argv 2 end]
+set primary [string map {VT ""} [lindex $vts 0]]
+file mkdir $out
+
+proc fail {message} {
+    puts stderr "tech_setup: $message"
+    exit 1
+}
+
+proc read_text {path} {
+    set channel [open $path rb]
+    set data [read $channel]
+    close $channel
+    if {[string match *.gz $path]} { set data [zlib gunzip $data] }
+    return $data
+}
+
+# Collect cells of the slow and fast libraries
+set cells {}
+set functions {}
+foreach vt $vts {
+    set tag [string map {VT ""} $vt]
+    foreach corner {SS FF} {
+        set files [glob -nocomplain -directory $platform/lib/NLDM asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]
+        set files [lsearch -all -inline -not $files *_250407*]
+        if {[llength $files] != 5} { fail "expected 5 $vt $corner libraries, found [llength $files]" }
+        foreach file $files {
+            set text [read_text $file]
+            foreach {- name} [regexp -all -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text] {
+                dict set cells $name $tag
+            }
+            foreach name {TIEHIx1 TIELOx1} {
+                set start [string first "cell (${name}_ASAP7_75t_$tag)" $text]
+                if {$start < 0} continue
+                set block [string range $text $start [expr {$start + 4000}]]
+                if {[regexp {\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\}]*?function\s*:\s*"([01])"} $block - port function]} {
+                    dict set functions ${name}_ASAP7_75t_$tag [list $port $function]
+                }
+            }
+        }
+    }
+}
+puts "tech_setup: [dict size $cells] cells in [llength $vts] threshold flavours"
+
+proc cells_matching {pattern} {
+    global cells
+    lsort [lsearch -all -inline -glob [dict keys $cells] $pattern]
+}
+
+proc require {name} {
+    global cells
+    if {![dict exists $cells $name]} { fail "the kit has no $name" }
+    return $name
+}
+
+# Dont-use list
+# Weak cells stay barred as in the platform, to ease congestion. That includes the HB*xp67 delay
+# cells, which the port buffering and design repair would otherwise take for plain buffers.
+set dont_use [concat [cells_matching *xp*_ASAP7_*] [cells_matching *x1p*_ASAP7_*]]
+# DFFHQx4 and DFFLQx4 have no scan twin, and DFFASRHQNx1 has an asynchronous set and reset that no scan flop offers
+foreach stem {DFFHQx4 DFFLQx4 DFFASRHQNx1} { lappend dont_use {*}[cells_matching ${stem}_ASAP7_*] }
+# Every register is rising-edge, so falling-edge flops and their scan twins are barred
+lappend dont_use {*}[cells_matching DFFLQN*_ASAP7_*] {*}[cells_matching SDFL*_ASAP7_*]
+# The multi-bit flops have typical views only
+lappend dont_use {*}[cells_matching DFFHQN*V2X*] {*}[cells_matching DFFHQN*V4X*]
+set dont_use [lsort -unique $dont_use]
+foreach name {SDFHx1 ICGx2 HB1xp67 BUFx4} { require ${name}_ASAP7_75t_$primary }
+
+# Clock cells
+set clock_buffers {}
+foreach stem {BUFx4 BUFx8 BUFx12} { lappend clock_buffers [require ${stem}_ASAP7_75t_$primary] }
+set clock_gates [cells_matching ICGx*_ASAP7_75t_$primary]
+
+# Tie, tap and filler cells
+foreach {kind stem value} {hi TIEHIx1 1 lo TIELOx1 0} {
+    set name [require ${stem}_ASAP7_75t_$primary]
+    if {![dict exists $functions $name]} { fail "no function found for $name" }
+    lassign [dict get $functions $name] port function
+    if {$function ne $value} { fail "$name drives $function, expected $value" }
+    set tie($kind) "$name $port"
+}
+set tap TAPCELL_ASAP7_75t_$primary
+set fillers {}
+foreach vt $vts {
+    set tag [string map {VT ""} $vt]
+    set lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    set text [read_text $lef]
+    foreach stem {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        if {![regexp "MACRO ${stem}_ASAP7_75t_$tag\\s" $text]} { fail "$lef has no ${stem}_ASAP7_75t_$tag" }
+        lappend fillers ${stem}_ASAP7_75t_$tag
+    }
+    if {$tag eq $primary && ![regexp "MACRO $tap\\s" $text]} { fail "$lef has no $tap" }
+}
+
+# Layer RC
+# M1 to M7 and the vias follow the platform's correlated values. M8 and M9 take their resistance
+# per micron from the kit's extraction rules, because the platform leaves them at zero and the
+# power analysis stops there. Clock wires are estimated on M5, where the tree is routed, not at
+# the platform's 51 ohm/um average.
+set layer_rc {}
+foreach line [split [read_text $platform/setRC.tcl] \n] {
+    if {[regexp {^\s*(set_layer_rc|set_wire_rc -signal)\s} $line]} { lappend layer_rc [string trim $line] }
+}
+if {[llength $layer_rc] < 15} { fail "unexpected layer RC in $platform/setRC.tcl" }
+set rules [read_text $platform/rcx_patterns.rules]
+foreach layer {8 9} {
+    if {![regexp "Metal $layer RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)" $rules - resistance]} {
+        fail "no M$layer resistance in the extraction rules"
+    }
+    lappend layer_rc "set_layer_rc -layer M$layer -resistance $resistance"
+}
+lappend layer_rc "set_wire_rc -clock -layer M5"
+set channel [open $out/layer_rc.tcl w]
+puts $channel "# Layer RC for the flow, written by flow/tech_setup.tcl"
+puts $channel [join $layer_rc \n]
+close $channel
+
+# Stage margins
+# Setup margin in ps taken off each stage's slack before it is compared with the extracted slack
+# at the 200 worst endpoints. They start at zero and are set from the slack reports of the final run.
+set margins {floorplan 0 place 0 cts 0 grt 0 route 0}
+set channel [open $out/stage_margins.tcl w]
+puts $channel "# Stage margins in ps, written by flow/tech_setup.tcl"
+puts $channel "set ::stage_margins {$margins}"
+close $channel
+
+# Make settings
+set channel [open $out/setup.mk w]
+puts $channel "# Kit settings for the flow, written by flow/tech_setup.tcl"
+puts $channel "DONT_USE_CELLS = [join $dont_use]"
+puts $channel "CTS_BUF_LIST = [join $clock_buffers]"
+puts $channel "CLOCK_GATE_CELLS = [join $clock_gates]"
+puts $channel "TIEHI_CELL_AND_PORT = $tie(hi)"
+puts $channel "TIELO_CELL_AND_PORT = $tie(lo)"
+puts $channel "TAP_CELL_NAME = $tap"
+puts $channel "FILL_CELLS = [join $fillers]"
+puts $channel "HOLD_BUF_CELL = [require BUFx2_ASAP7_75t_$primary]"
+puts $channel "LAYER_PARASITICS_FILE = [file normalize $out/layer_rc.tcl]"
+puts $channel "STAGE_MARGINS_FILE = [file normalize $out/stage_margins.tcl]"
+close $channel
+
+puts "tech_setup: [llength $dont_use] cells barred, [llength $clock_buffers] clock buffers, [llength $clock_gates] clock gates, [llength $fillers] fillers"
+puts "tech_setup: wrote $out/setup.mk, layer_rc.tcl and stage_margins.tcl"
