@@ -12,7 +12,7 @@ RESULTS = $(WORK)/results/asap7/discovery_scl/base
 VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
-	model-test cases-check bench function reset-xcheck
+	model-test cases-check bench function reset-xcheck picture
 
 all: place
 
@@ -74,6 +74,14 @@ check-floorplan: tech
 # Sign-off's constraint and tap checks on the globally placed database
 early:
 	signoff run signoff/discovery_scl.toml --early $(VIEWS)/placed.odb
+
+# Layout picture for runs/layout.png
+PICTURE_STAGE ?= 3_place
+
+picture:
+	echo 'read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(BUILD)/picture.def' > $(BUILD)/picture.tcl
+	openroad -exit -no_splash $(BUILD)/picture.tcl
+	klayout -zz -rd def_path=$(BUILD)/picture.def -rd png_path=runs/layout.png -r scripts/layout_picture.py
 
 # Reference model and bench cases
 model-test:
