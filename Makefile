@@ -12,7 +12,7 @@ RESULTS = $(WORK)/results/asap7/discovery_scl/base
 VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
-	model-test cases-check bench function reset-xcheck picture
+	model-test cases-check bench function reset-xcheck picture cts global-route
 
 all: place
 
@@ -55,6 +55,12 @@ global-place: synth
 
 place: global-place
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+global-route: cts
+	$(ORFS) 5_1_grt
 
 # Checks on the placed database
 # Both run in the flow's environment. check-place reads each mode's constraints on its own.

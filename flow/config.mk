@@ -63,3 +63,6 @@ export POST_DETAIL_PLACE_TCL = $(SCL_FLOW)/post_detail_place.tcl
 # Repair margins in ps
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree and routing
+include $(SCL_FLOW)/cts.mk

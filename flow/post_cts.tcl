@@ -1,0 +1,30 @@
+# After the clock tree
+
+source $::env(SCL_FLOW)/timing_summary.tcl
+
+# Read the constraints again on the built tree
+# The port budgets then count from the registers' mean clock arrival, and every clock is propagated.
+set ::clock_tree_built 1
+source $::env(SCL_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang the SRAM clock gates on the tree
+# Each gate goes on the clk_pix tree net that clocks its SRAM closest to 50 ps ahead of the mean
+# arrival at the registers that drive the SRAM, with a penalty for the wire to a distant net.
+source $::env(SCL_FLOW)/sram_clock.tcl
+sram_clock_attach 50.0
+estimate_parasitics -placement
+sram_clock_report
+
+# Repair setup and hold at both corners
+timing_summary 4_1_cts_tree
+repair_timing_helper
+
+# Legalise and connect the repair cells
+source $::env(SCL_FLOW)/legalise.tcl
+legalise_repairs
+
+estimate_parasitics -placement
+sram_clock_report
+timing_summary 4_1_cts

@@ -1,0 +1,119 @@
+# SRAM clock placement on the clk_pix tree
+
+# Load the clock arrival procedures that the constraints also use
+source /opt/signoff/sdc.tcl
+
+# Find the clock gate of every SRAM, as a dictionary of gate and SRAM names
+proc sram_clock_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        set gate ""
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            utl::error FLW 950 "The clock of SRAM [$inst getName] does not come from a clock gate."
+        }
+        dict set found [$gate getName] [$inst getName]
+    }
+    return $found
+}
+
+# Return the clk_pix arrival at a pin in ps at the slow corner, midway between early and late
+proc sram_clock_arrival {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk_pix slow]} { return "" }
+    return [expr {[dict get $arrivals clk_pix slow] * 1e12}]
+}
+
+# Return the mean clock arrival of the registers that drive an SRAM's inputs
+proc sram_register_arrival {sram} {
+    set total 0.0
+    set count 0
+    foreach pin [get_fanin -to [get_pins [get_full_name $sram]/*_in*] -flat -startpoints_only] {
+        if {[$pin is_top_level_port] || [$pin port_name] ne "CLK"} continue
+        set arrival [sram_clock_arrival $pin]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} { utl::error FLW 952 "No clocked register drives SRAM [get_full_name $sram]." }
+    return [list [expr {$total / $count}] $count]
+}
+
+# List the clk_pix tree nets above the clock gates, each with its driver and arrival
+# Only buffers are followed, so that no SRAM ends up behind another enable.
+proc sram_clock_tree_nets {} {
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [[$block findBTerm clk_pix] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} continue
+            set arrival [sram_clock_arrival [get_pins [$inst getName]/Y]]
+            if {$arrival eq ""} continue
+            lassign [$inst getLocation] x y
+            lappend found [list [$output getNet] $arrival $x $y]
+            lappend nets [$output getNet]
+        }
+    }
+    return $found
+}
+
+# Connect every SRAM clock gate to the tree net that gives the lead closest to the target
+# The first pass takes a guess at the gate's own delay and the second corrects it with the
+# delay measured on the first net.
+proc sram_clock_attach {lead} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set tree [sram_clock_tree_nets]
+    puts "SRAM clock: [llength $tree] clk_pix tree nets to choose from"
+    dict for {gate_name sram_name} [sram_clock_gates] {
+        set gate [$block findInst $gate_name]
+        set pin [$gate findITerm CLK]
+        lassign [$gate getLocation] gate_x gate_y
+        set sram [get_cells $sram_name]
+        lassign [sram_register_arrival $sram] registers count
+        set gate_delay 45.0
+        foreach pass {1 2} {
+            set best ""
+            set best_cost 1e30
+            foreach item $tree {
+                lassign $item net arrival x y
+                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
+                set cost [expr {abs($registers - $lead - $gate_delay - $arrival) + 0.5 * $distance}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $item
+                }
+            }
+            lassign $best net arrival
+            if {[$pin getNet] ne "NULL"} { $pin disconnect }
+            $pin connect $net
+            sta::worst_slack_cmd max
+            set sram_arrival [sram_clock_arrival [get_pins $sram_name/clk]]
+            set gate_delay [expr {$sram_arrival - [sram_clock_arrival [get_pins $gate_name/CLK]]}]
+        }
+        puts [format "SRAM clock: %s on %s, registers (%d) at %.1f ps, SRAM at %.1f ps, lead %.1f ps" \
+            $sram_name [$net getName] $count $registers $sram_arrival [expr {$registers - $sram_arrival}]]
+    }
+}
+
+# Print each SRAM's clock lead over the registers that drive it
+proc sram_clock_report {} {
+    sta::worst_slack_cmd max
+    dict for {gate_name sram_name} [sram_clock_gates] {
+        lassign [sram_register_arrival [get_cells $sram_name]] registers count
+        set sram_arrival [sram_clock_arrival [get_pins $sram_name/clk]]
+        puts [format "SRAM clock lead: %s %.1f ps (registers %.1f ps, SRAM %.1f ps)" \
+            $sram_name [expr {$registers - $sram_arrival}] $registers $sram_arrival]
+    }
+}

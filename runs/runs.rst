@@ -1,0 +1,71 @@
+========
+Run table
+========
+
+Each row is a run that decided something. Slack is the worst setup and hold slack of
+clk_pix at the slow corner unless noted, in ps. Area is the synthesised standard-cell
+area; the twelve SRAMs add 16,854 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial placement, CURV_TERMS 6
+     - flow before 53e4c9b
+     - detailed placement
+     - +135.4 (global placement)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 4,357
+     - *Placement at full size*
+   * - Placement, CURV_TERMS 8
+     - 53e4c9b
+     - detailed placement
+     - +112.7 (+59.7 at global placement)
+     - 0
+     - not repaired (SRAM inputs -14.8, fast)
+     - not routed
+     - not routed
+     - 4,812.7
+     - *Placement at full size*
+   * - Clock tree and repair
+     - 53e4c9b with the clock-tree hooks
+     - clock tree
+     - +48.1
+     - 0
+     - +11.3 (fast +7.6)
+     - not routed
+     - not routed
+     - 4,812.7 before repair, 7,542 hold buffers added
+     - *Clock tree and global route, first pass*
+   * - Global route
+     - 53e4c9b with the clock-tree hooks
+     - global route
+     - -213.2
+     - -2,918.3
+     - -94.7 (fast -102.4)
+     - 0 (9,716 before the bus inverters moved)
+     - not routed
+     - as above
+     - *Clock tree and global route, first pass*
+   * - Function group
+     - 53e4c9b
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Testbench, coverage and mutants*
