@@ -91,7 +91,8 @@ marked planned has not been run yet.
      - The SRAMs of a pair share address and write-data nets and one capture register,
        used in different slot phases, so a 6.5 um channel carries about 270 nets on 417
        tracks.
-     - Global route of the SRAM row (planned)
+     - Global route of the SRAM row, its channels and the bus (passes: no overflow,
+       once the bus registers' output inverters are kept in their columns)
    * - R10
      - The 6 um west bus column needed 359 of its 504 um2 (71%), or 79% with one hold
        buffer a bit.

@@ -16,8 +16,9 @@ the design review in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. The block is built through detailed placement; the clock tree, routing,
-GDS and the full `signoff` run are the next work. Figures are from commit 53e4c9b (RTL of
+Not signed off. The block is built through detailed placement in CI, and a first pass
+took it through the clock tree and global route; closing timing at global route,
+detailed routing, GDS and the full `signoff` run are the next work. Figures are from commit 53e4c9b (RTL of
 commit 549e25b) and the runs recorded in `runs/`.
 
 | target | specification | measured | run |
@@ -25,7 +26,9 @@ commit 549e25b) and the runs recorded in `runs/`.
 | pixel clock | 925.9 ps (1.08 GHz), SS 0.63 V 100 C, 5% OCV | clk_pix WNS +112.7 ps after detailed placement, ideal clocks, TNS 0 | runs/placement.rst |
 | memory clock | 1,000 ps | clk_mem WNS +228.4 ps after detailed placement | runs/placement.rst |
 | fabric clock | 2,500 ps | clk_ahb WNS +782.1 ps after detailed placement | runs/placement.rst |
-| hold at FF | 8 ps uncertainty | not repaired before the clock tree (SRAM inputs -14.8 ps) | runs/placement.rst |
+| hold at FF | 8 ps uncertainty | +7.6 ps after the clock tree and repair; -102.4 ps at global route | runs/cts_global_route.rst |
+| setup at global route | met | clk_pix -213.2 ps, TNS -2,918 ps (43 endpoints) | runs/cts_global_route.rst |
+| routing congestion | no overflow | 0 at global route | runs/cts_global_route.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
 | latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
 | placed instances | about 50,000 | 42,660 cells and 12 SRAMs after placement (`CURV_TERMS` 8) | runs/placement.rst |
