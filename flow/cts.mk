@@ -9,8 +9,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SCL_FUNC_SDC := $(SDC_FILE)
 
 # Global route
-export POST_GLOBAL_ROUTE_TCL = $(SCL_FLOW)/post_global_route.tcl
 # The flow's repair after global routing is replaced by the post-route step, which keeps the hold
 # buffers of the bus registers in their columns.
-export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(SCL_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SCL_FLOW)/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -7,8 +7,7 @@ through the clock tree and global routing with ``flow/cts.mk`` and its hooks
 (``pre_cts.tcl``, ``post_cts.tcl``, ``sram_clock.tcl``, ``pre_global_route.tcl``,
 ``post_global_route.tcl``), eight threads. It is the first look at the clock plan and
 at the floorplan's routing (the global route of the SRAM row, its channels and the bus).
-Detailed routing was not started, because setup and hold after global routing were not
-close enough. Figures are from the flow's logs at the slow corner unless a fast one is
+Detailed routing was not started, because hold after global routing was far from met. Figures are from the flow's logs at the slow corner unless a fast one is
 named.
 
 Clock tree
@@ -41,12 +40,12 @@ the 40 to 60 ps that the plan asks for.
      - 187
      - 0
      - 1,088
-     - 124.7 ps between the two bus columns (plan: 10 ps)
+     - 89.6 ps, of which 54 ps inside one column; column means 259.6 and 254.9 ps
    * - clk_ahb
      - 29
      - 4
      - 119
-     - 101.9 ps
+     - 61.6 ps
 
 .. list-table:: Worst slack after the tree and its repair, TNS 0 for setup
    :header-rows: 1
@@ -94,14 +93,30 @@ With global-route parasitics, before the post-route repair, timing was well off:
     fast clk_pix  hold WNS -102.4 TNS -26476.6 failing 1006
     fast clk_mem  hold WNS -20.8 TNS -362.3 failing 90
 
+The post-route repair in ``post_global_route.tcl`` then ran ``repair_design`` (1,248
+buffers for 684 slew violations, 834 s) and took setup from -106.0 ps to +1.0 ps. Hold
+repair started at 2,383 failing endpoints (WNS -136.8 ps, TNS -65,909 ps) and after 150
+iterations stood at -104.4 ps and -57,716 ps. At that pace it needed about another hour,
+so the run was stopped, and no global-route database was written.
+
+With global-route parasitics the clock tree itself is the problem. Its skew grows to
+279.2 ps on clk_pix, 124.7 ps on clk_mem and 101.9 ps on clk_ahb, because the 48 delay
+buffers, 676 dummy loads and long leaf wires add about 100 ps to the late branches. The
+worst setup path runs from a gated branch behind two delay buffers to
+``u_window.band[0].data_b[11]``, and two SRAMs (``u_line0_band0``, ``u_line1_band0``)
+end up clocked after the registers that drive them.
+
 What stays open
 ===============
 
-- Setup and hold after global routing, which the post-route repair in
-  ``post_global_route.tcl`` has not yet been seen to close.
-- clk_mem skew of 124.7 ps between the columns, against 10 ps in the plan. The tree
-  builder balanced the two columns as one tree from the clock pin, not from a root
-  between them.
-- SRAM clock leads below 40 ps on several SRAMs after repair.
-- 7,542 hold buffers, 17% of the block, which the clock plan meant to avoid.
+- The clock tree: leaf wire length (cluster size and diameter), its latency balancing
+  and the M5 clock wire estimate, judged against the global-route parasitics. This comes
+  before any further hold repair.
+- Hold after global routing, 2,383 endpoints.
+- clk_mem skew inside each column (54 ps with placement parasitics). The two column
+  means are balanced within 4.7 ps, as the plan asks.
+- SRAM clock leads outside 40 to 60 ps on several SRAMs.
+- 7,542 hold buffers after the tree, 17% of the block, which the clock plan meant to
+  avoid. Legalisation in the bus columns needed an 80 um reach and moved cells up to
+  37.8 um.
 - Detailed routing, antennas, fill, GDS and the sign-off run.

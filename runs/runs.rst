@@ -51,10 +51,10 @@ area; the twelve SRAMs add 16,854 um2.
      - *Clock tree and global route, first pass*
    * - Global route
      - 53e4c9b with the clock-tree hooks
-     - global route
-     - -213.2
-     - -2,918.3
-     - -94.7 (fast -102.4)
+     - global route, stopped in hold repair
+     - -213.2 before repair, +1.0 after
+     - -2,918.3 before repair
+     - -94.7 (fast -102.4), 2,383 endpoints failing when stopped
      - 0 (9,716 before the bus inverters moved)
      - not routed
      - as above

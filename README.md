@@ -26,8 +26,8 @@ commit 549e25b) and the runs recorded in `runs/`.
 | pixel clock | 925.9 ps (1.08 GHz), SS 0.63 V 100 C, 5% OCV | clk_pix WNS +112.7 ps after detailed placement, ideal clocks, TNS 0 | runs/placement.rst |
 | memory clock | 1,000 ps | clk_mem WNS +228.4 ps after detailed placement | runs/placement.rst |
 | fabric clock | 2,500 ps | clk_ahb WNS +782.1 ps after detailed placement | runs/placement.rst |
-| hold at FF | 8 ps uncertainty | +7.6 ps after the clock tree and repair; -102.4 ps at global route | runs/cts_global_route.rst |
-| setup at global route | met | clk_pix -213.2 ps, TNS -2,918 ps (43 endpoints) | runs/cts_global_route.rst |
+| hold at FF | 8 ps uncertainty | +7.6 ps after the clock tree and repair; -102.4 ps at global route, 2,383 endpoints left when stopped | runs/cts_global_route.rst |
+| setup at global route | met | clk_pix -213.2 ps before repair, +1.0 ps after (run stopped in hold repair) | runs/cts_global_route.rst |
 | routing congestion | no overflow | 0 at global route | runs/cts_global_route.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
 | latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
