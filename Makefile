@@ -12,7 +12,8 @@ RESULTS = $(WORK)/results/asap7/discovery_scl/base
 VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
-	model-test cases-check bench function reset-xcheck picture cts global-route
+	model-test cases-check bench function reset-xcheck picture cts global-route route final \
+	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run
 
 all: place
 
@@ -62,6 +63,16 @@ cts: place
 global-route: cts
 	$(ORFS) 5_1_grt
 
+# Detailed route with the routed-database ECO, fill, final report and GDS
+route: global-route
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.odb $(VIEWS)/final.odb
+	cp $(RESULTS)/6_final.gds $(VIEWS)/final.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/final.v
+
 # Checks on the placed database
 # Both run in the flow's environment. check-place reads each mode's constraints on its own.
 CHECK_STAGE ?= 3_3_place_gp
@@ -80,6 +91,29 @@ check-floorplan: tech
 # Sign-off's constraint and tap checks on the globally placed database
 early:
 	signoff run signoff/discovery_scl.toml --early $(VIEWS)/placed.odb
+
+# Checks on the final database
+FINAL_DB = $(RESULTS)/6_final.odb
+
+check-final: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final SCL_DB=$(FINAL_DB)
+
+clock-report: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report SCL_DB=$(FINAL_DB) \
+		SCL_SPEF_SLOW=$(RESULTS)/6_final.spef SCL_SPEF_FAST=$(RESULTS)/6_final.spef \
+		SCL_CLOCK_REPORT=$(BUILD)/clock_report.txt
+
+check-scripts-test: tech
+	bash tests/check_scripts_test.sh
+
+# Scan shift simulation through every chain
+SCAN_DATABASE ?= $(FINAL_DB)
+
+scan-flush:
+	SCAN_DIR=$(BUILD)/scan_flush PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/scan_flush.sh $(SCAN_DATABASE)
+
+scan-flush-test:
+	SCAN_TEST_DIR=$(BUILD)/scan_flush_test PLATFORM_DIR=$(PLATFORM_DIR) bash tests/scan_flush_test.sh $(SCAN_DATABASE)
 
 # Layout picture for runs/layout.png
 PICTURE_STAGE ?= 3_place
@@ -128,6 +162,22 @@ ci:
 	echo "ci: flow and early checks exit $$flow_status, function group exit $$function_status"; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 	@echo "ci: 6 passed, 0 failed"
+
+# Sign-off: the command and the project's own checks on the final layout
+# Every check runs even when an earlier one fails, and the summary names those that failed.
+SIGNOFF_CHECKS = check-final clock-report scan-flush reset-xcheck check-scripts-test scan-flush-test
+
+signoff-run:
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and $(words $(SIGNOFF_CHECKS)) project checks passed"
+
+signoff: final
+	$(MAKE) --no-print-directory signoff-run
 
 clean-flow:
 	rm -rf $(WORK) $(TECH) $(VIEWS)

@@ -738,7 +738,10 @@ Scan
 Scan is full and mux-D, with ``SDFHx1_ASAP7_75t_L``, which has QN only and no
 asynchronous reset, so every register has a synchronous reset or none. The flow
 stitches eight chains by location and ties them to ``scan_in[7:0]`` and
-``scan_out[7:0]``, which the RTL declares with the outputs tied low. No chain crosses a
+``scan_out[7:0]``, which the RTL declares with the outputs tied low. Once the clock tree
+is built, the chains are stitched again, leaf net by leaf net, so that neighbours in a
+chain share a leaf buffer and the shift paths need hold buffers only where a chain moves
+to the next leaf. No chain crosses a
 clock domain or ends on a synchroniser's first stage.
 
 .. list-table::
@@ -748,25 +751,25 @@ clock domain or ends on a synchroniser's first stage.
    * - Chain
      - Clock
      - Registers
-     - Length (estimate)
+     - Length
    * - 0 to 4
      - clk_pix
      - window, both passes, formatter, the crossings' pixel ends, balanced
-     - about 1,230 each
+     - 1,410 each
    * - 5
      - clk_mem
-     - west bus column (stage 1), in bit order
+     - west bus column (stage 1)
      - 544
    * - 6
      - clk_mem
-     - east bus column (stage 2), in bit order
+     - east bus column (stage 2)
      - 544
    * - 7
      - clk_ahb
      - AHB registers and the crossings' AHB ends
-     - about 250
+     - 119
 
-At the 100 MHz shift clock the longest chain loads in about 12.3 us (estimate). In the
+At the 100 MHz shift clock the longest chain loads in 14.1 us. In the
 ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 10 ns. Note
 that chains 5 and 6 run through the bus stages, so ``dma_out`` carries scan data during
 shift.
@@ -1036,8 +1039,8 @@ Clocks
      - SRAM clock pins 40 to 60 ps ahead of the registers that drive them
    * - clk_mem
      - 1,000 ps
-     - From a root between the bus columns, two trunks of equal length, a small tree
-       in each column over its 544 registers
+     - Built by hand: a root buffer under the SRAM row below the pin, two repeaters on
+       each trunk, and a spine up each column that feeds 17 leaf buffers of 32 registers
      - The two columns balanced within 10 ps
    * - clk_ahb
      - 2,500 ps

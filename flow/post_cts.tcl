@@ -2,11 +2,22 @@
 
 source $::env(SCL_FLOW)/timing_summary.tcl
 
+# Build the clk_mem tree and legalise its buffers
+source $::env(SCL_FLOW)/clock_mem_tree.tcl
+detailed_placement
+
 # Read the constraints again on the built tree
-# The port budgets then count from the registers' mean clock arrival, and every clock is propagated.
+# The port budgets then count from the registers' mean clock arrival. The parasitics come first,
+# because the reference register for each budget is picked by its arrival.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(SCL_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# Stitch the chains again, leaf by leaf
+set ::scan_order clock
+source $::env(SCL_FLOW)/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Hang the SRAM clock gates on the tree

@@ -16,3 +16,12 @@ dict for {gate_name sram_name} $gates {
     $pin disconnect
 }
 puts "Clock tree: [dict size $gates] SRAM clock gates taken off clk_pix"
+
+# Take the bus registers off clk_mem
+# Their tree is built by hand after the tree builder, which then finds no sinks on clk_mem.
+set count 0
+foreach iterm [[[$block findBTerm clk_mem] getNet] getITerms] {
+    $iterm disconnect
+    incr count
+}
+puts "Clock tree: $count bus registers taken off clk_mem"

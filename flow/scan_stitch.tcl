@@ -31,6 +31,40 @@ proc serpentine {flops stripe} {
     return [lmap item [lsort -integer -index 0 -decreasing [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Order flops leaf by leaf once the clock tree is built
+# Flops on one leaf net have almost no skew between them, so a chain that runs through a leaf's
+# flops before moving on needs hold buffers only where it changes leaf. The leaves themselves are
+# taken in serpentine order of their centres.
+proc clock_order {flops stripe} {
+    set leaves {}
+    foreach inst $flops {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {name members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set band [expr {$sum_y / [llength $members] / $stripe}]
+        set x [expr {$sum_x / [llength $members]}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $members]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 -decreasing [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[serpentine [lindex $item 2] [expr {$stripe / 10}]]
+    }
+    return $ordered
+}
+
+proc chain_order {flops stripe} {
+    if {[info exists ::scan_order] && $::scan_order eq "clock"} { return [clock_order $flops $stripe] }
+    return [serpentine $flops $stripe]
+}
+
 # Sort the scan flops into their domains
 set domains {clk_pix {} west {} east {} clk_ahb {}}
 foreach inst [$block getInsts] {
@@ -51,16 +85,16 @@ foreach inst [$block getInsts] {
 
 # Cut the pixel domain into five chains of equal length along the serpentine
 set stripe [expr {round(10.8 * [$block getDbUnitsPerMicron])}]
-set pixel [serpentine [dict get $domains clk_pix] $stripe]
+set pixel [chain_order [dict get $domains clk_pix] $stripe]
 set chains {}
 set length [expr {([llength $pixel] + 4) / 5}]
 for {set chain 0} {$chain < 5} {incr chain} {
     lappend chains [lrange $pixel [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
 set column [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
-lappend chains [serpentine [dict get $domains west] $column]
-lappend chains [serpentine [dict get $domains east] $column]
-lappend chains [serpentine [dict get $domains clk_ahb] $stripe]
+lappend chains [chain_order [dict get $domains west] $column]
+lappend chains [chain_order [dict get $domains east] $column]
+lappend chains [chain_order [dict get $domains clk_ahb] $stripe]
 
 # Find a synchroniser's first stage: its data comes, through buffers or inverters at most, from the
 # asynchronous reset port or from a flop of another clock
@@ -90,6 +124,13 @@ proc first_stage {inst} {
 proc port_buffer {term} {
     set block [ord::get_db_block]
     set name [string map {[ _ ] ""} [$term getName]]
+    set buffer [$block findInst ${name}_buffer]
+    if {$buffer ne "NULL"} {
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { $iterm disconnect }
+        }
+        return $buffer
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
     set pin [[lindex [$term getBPins] 0] getBBox]
     set core [$block getCoreArea]
@@ -117,7 +158,8 @@ foreach flops $chains {
     set term [$block findBTerm "scan_in\[$index\]"]
     set buffer [port_buffer $term]
     [$buffer findITerm A] connect [$term getNet]
-    set head [odb::dbNet_create $block scan_in_${index}_buffered]
+    set head [$block findNet scan_in_${index}_buffered]
+    if {$head eq "NULL"} { set head [odb::dbNet_create $block scan_in_${index}_buffered] }
     [$buffer findITerm Y] connect $head
     foreach inst $flops {
         set si [$inst findITerm SI]
@@ -134,7 +176,7 @@ foreach flops $chains {
     set term [$block findBTerm "scan_out\[$index\]"]
     set net [$term getNet]
     foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { odb::dbInst_destroy [$pin getInst] }
+        if {[$pin isOutputSignal] && [[$pin getInst] getName] ne "scan_out${index}_buffer"} { odb::dbInst_destroy [$pin getInst] }
     }
     set buffer [port_buffer $term]
     [$buffer findITerm Y] connect $net
@@ -142,3 +184,23 @@ foreach flops $chains {
     puts "Scan: chain $index has [llength $flops] flops"
     incr index
 }
+
+# Remove buffers that a new order leaves without loads
+# Repair after placement can buffer a scan connection, and that buffer drives nothing once the
+# chains are stitched again.
+set removed [expr {[info exists ::scan_order] && $::scan_order eq "clock"}]
+set total 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+        incr removed
+        incr total
+    }
+}
+puts "Scan: $total buffers without loads removed"

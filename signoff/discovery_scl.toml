@@ -23,7 +23,7 @@ sdc = ["constraints/discovery_scl_shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow replaces the flops by scan flops and stitches the chains in layout, so the RTL ties scan_out low and leaves scan_in unread"
+reason = "The flow replaces the flops by scan flops and stitches eight chains in layout (0 to 4 on clk_pix, 5 on the west bus column and 6 on the east one, both clk_mem, 7 on clk_ahb), so the RTL ties scan_out low and leaves scan_in unread. After the clock tree the chains are stitched again, leaf net by leaf net"
 
 # Pixel reset
 [[crossing]]

@@ -1,0 +1,89 @@
+# Routed-database ECO
+
+source $::env(SCL_FLOW)/timing_summary.tcl
+source $::env(SCL_FLOW)/sram_clock.tcl
+
+# Extract the routed parasitics for both corners
+# The kit has one extraction rule set, so both corners read the same SPEF.
+proc eco_extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# Lock every placed cell, so that legalisation moves only what the repair added or resized
+proc eco_lock {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Free the new and resized cells, legalise them, and unlock the rest
+# Returns the nets whose pins were added, resized or moved, which must be routed again.
+proc eco_legalise {masters} {
+    set block [ord::get_db_block]
+    set changed {}
+    set locations {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            dict set changed $name new
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name resized
+            $inst setPlacementStatus PLACED
+        }
+        dict set locations $name [$inst getLocation]
+    }
+    detailed_placement
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        set name [$inst getName]
+        if {![dict exists $changed $name] && [dict get $locations $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    puts "ECO: [dict size $changed] cells added or resized, [dict size $nets] nets to route again"
+    return [dict values $nets]
+}
+
+set spef_dir $::env(RESULTS_DIR)
+eco_extract $spef_dir/5_2_route_pre_eco.spef
+sram_clock_report
+timing_summary 5_2_route_pre_eco
+
+# Repair setup and hold on the routed parasitics, then route what changed
+# Each round repairs with the margins that the flow uses elsewhere and is judged again on a
+# fresh extraction. The rounds stop early once both corners meet setup and hold.
+set rounds [expr {[info exists ::env(SCL_ECO_ROUNDS)] ? $::env(SCL_ECO_ROUNDS) : 2}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps" $round $worst_setup $worst_hold]
+    if {$worst_setup >= 0 && $worst_hold >= 0} break
+
+    set masters [eco_lock]
+    global_route -start_incremental
+    repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -skip_gate_cloning -verbose
+    set nets [eco_legalise $masters]
+    foreach net $nets {
+        foreach wire [list [$net getWire]] {
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_connect
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_${round}_drc.rpt -verbose 1
+
+    eco_extract $spef_dir/5_2_route_eco_$round.spef
+    sram_clock_report
+    timing_summary 5_2_route_eco_$round
+}
