@@ -12,7 +12,7 @@ RESULTS = $(WORK)/results/asap7/discovery_scl/base
 VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
-	model-test cases-check bench function reset-xcheck picture cts global-route route final \
+	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths \
 	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run
 
 all: place
@@ -67,6 +67,10 @@ global-route: cts
 route: global-route
 	$(ORFS) route
 
+# Run the ECO again on the routed database saved before it
+eco: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+
 final: route
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(VIEWS)/final.odb
@@ -105,6 +109,13 @@ clock-report: tech
 
 check-scripts-test: tech
 	bash tests/check_scripts_test.sh
+
+# Worst setup and hold paths per clock and mode on the final database
+worst-paths: tech
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$$mode SCL_MODE=$$mode \
+			SCL_DB=$(FINAL_DB) SCL_SPEF=$(RESULTS)/6_final.spef SCL_PATHS=$(BUILD)/worst_paths_$$mode.txt || exit 1; \
+	done
 
 # Scan shift simulation through every chain
 SCAN_DATABASE ?= $(FINAL_DB)

@@ -834,6 +834,28 @@ With the planned size, ``A_cells`` is 7,488 x 0.3645 um2 for registers plus abou
 16,854 um2 of SRAM, the core is about 262.7 x 163.4 um (605 rows) and the die about
 264.8 x 165.5 um (estimate).
 
+The RTL is frozen at commit 549e25b (``CURV_TERMS`` 8), whose first synthesis gave
+4,812.7 um2 of standard cells. The outline computed from it is now fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 265.680 um
+     - 166.050 um
+     - 44,116.2 um2
+   * - Core
+     - 263.520 um
+     - 163.890 um
+     - 43,188.3 um2
+
+Later RTL changes need a reason from a report, a review or a failing test, and keep this
+outline.
+
 Regions
 -------
 
