@@ -12,7 +12,7 @@ RESULTS = $(WORK)/results/asap7/discovery_scl/base
 VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
-	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths \
+	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
 	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run
 
 all: place
@@ -110,6 +110,13 @@ clock-report: tech
 check-scripts-test: tech
 	bash tests/check_scripts_test.sh
 
+# Bad-input tests of the reset simulation and the floorplan check
+reset-xcheck-test:
+	RESET_TEST_DIR=$(BUILD)/reset_xcheck_test bash tests/reset_xcheck_test.sh
+
+check-floorplan-test:
+	FLOORPLAN_TEST_DIR=$(BUILD)/check_floorplan_test bash tests/check_floorplan_test.sh $(VIEWS)/placed.odb $(RESULTS)/2_floorplan.odb
+
 # Worst setup and hold paths per clock and mode on the final database
 worst-paths: tech
 	for mode in func shift; do \
@@ -176,7 +183,8 @@ ci:
 
 # Sign-off: the command and the project's own checks on the final layout
 # Every check runs even when an earlier one fails, and the summary names those that failed.
-SIGNOFF_CHECKS = check-final clock-report scan-flush reset-xcheck check-scripts-test scan-flush-test
+SIGNOFF_CHECKS = check-final clock-report scan-flush reset-xcheck check-floorplan worst-paths \
+	check-scripts-test scan-flush-test reset-xcheck-test check-floorplan-test
 
 signoff-run:
 	failed=""; \

@@ -69,3 +69,23 @@ area; the twelve SRAMs add 16,854 um2.
      - n/a
      - n/a
      - *Testbench, coverage and mutants*
+   * - Clock tree, second pass
+     - cdc9d59
+     - clock tree
+     - +28.8
+     - 0
+     - +17.8 (fast +7.4), 3,331 hold buffers
+     - not routed
+     - not routed
+     - 4,812.7 before repair
+     - *Clock tree, second pass*
+   * - Global route, second pass
+     - cdc9d59
+     - global route and repair
+     - -404.5 before repair, +1.3 after
+     - -8,399.8 before repair, 0 after
+     - +10.2 (fast +2.4) after 1,172 more hold buffers
+     - 0
+     - not routed
+     - 49,506 instances
+     - *Clock tree, second pass*
