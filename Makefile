@@ -134,12 +134,13 @@ scan-flush-test:
 	SCAN_TEST_DIR=$(BUILD)/scan_flush_test PLATFORM_DIR=$(PLATFORM_DIR) bash tests/scan_flush_test.sh $(SCAN_DATABASE)
 
 # Layout picture for runs/layout.png
-PICTURE_STAGE ?= 3_place
+PICTURE_STAGE ?= 6_final
+PICTURE_LAYERS ?= REGIONS,M4,M5,M6,M7
 
 picture:
 	echo 'read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(BUILD)/picture.def' > $(BUILD)/picture.tcl
 	openroad -exit -no_splash $(BUILD)/picture.tcl
-	klayout -zz -rd def_path=$(BUILD)/picture.def -rd png_path=runs/layout.png -r scripts/layout_picture.py
+	klayout -zz -rd def_path=$(BUILD)/picture.def -rd png_path=runs/layout.png -rd show=$(PICTURE_LAYERS) -r scripts/layout_picture.py
 
 # Reference model and bench cases
 model-test:

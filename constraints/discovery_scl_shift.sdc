@@ -77,15 +77,18 @@ set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # Pixel reset
-# The tester holds rst_pix_n high through shift, so it takes the 30% budget of every other port.
-set_input_delay {*}$pixel -max 3000 [get_ports rst_pix_n]
-set_input_delay {*}$pixel -min 0 [get_ports rst_pix_n]
+# rst_pix_n stays asynchronous in shift, where the tester holds it high, and reaches only the
+# synchroniser's first stage. Its wire is bounded to one shift period, as in the function mode.
+set_input_delay 0 -clock clk_pix [get_ports rst_pix_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_pix_n]
+# An asynchronous input has no hold relation to the clock that samples it
+set_false_path -hold -from [get_ports rst_pix_n]
 
 # Configuration and status crossings
-# The clocks stay asynchronous in shift. A crossing wire is bounded to one shift period, which
-# keeps the functional bound of one period of the shorter clock.
+# The clocks stay asynchronous in shift, and a crossing wire is bounded to one shift period.
+# The configuration request and word, bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_pix]
-# The status word and the configuration acknowledge, bounded as above
+# The status word and the configuration acknowledge, bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ahb]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_pix]

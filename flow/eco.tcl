@@ -13,12 +13,12 @@ proc eco_extract {spef} {
 }
 
 # Lock every placed cell, so that legalisation moves only what the repair added or resized
+# Taps and SRAMs are locked already. They are recorded too, so that they do not count as new.
 proc eco_lock {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     return $masters
 }
@@ -33,7 +33,7 @@ proc eco_legalise {masters} {
         set name [$inst getName]
         if {![dict exists $masters $name]} {
             dict set changed $name new
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        } elseif {[lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
             dict set changed $name resized
             $inst setPlacementStatus PLACED
         }
@@ -42,8 +42,10 @@ proc eco_legalise {masters} {
     detailed_placement
     set nets {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
         set name [$inst getName]
+        if {[dict exists $masters $name] && [lindex [dict get $masters $name] 1] eq "PLACED"} {
+            $inst setPlacementStatus PLACED
+        }
         if {![dict exists $changed $name] && [dict get $locations $name] eq [$inst getLocation]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -63,6 +65,13 @@ timing_summary 5_2_route_pre_eco
 # Each round repairs with the margins that the flow uses elsewhere and is judged again on a
 # fresh extraction. The rounds stop early once both corners meet setup and hold.
 set rounds [expr {[info exists ::env(SCL_ECO_ROUNDS)] ? $::env(SCL_ECO_ROUNDS) : 2}]
+
+# Take the flow's repair margins
+# The detailed route stage clears the other stages' settings, so the margins are set here again
+# where they are missing, at the values of flow/config.mk.
+foreach {name value} {SETUP_SLACK_MARGIN 0 HOLD_SLACK_MARGIN 10} {
+    if {![info exists ::env($name)]} { set ::env($name) $value }
+}
 for {set round 1} {$round <= $rounds} {incr round} {
     set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -89,3 +89,13 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - 49,506 instances
      - *Clock tree, second pass*
+   * - Detailed route, GDS and full sign-off
+     - af74f50
+     - GDS, ``signoff run`` (SIGNOFF FAIL)
+     - -8.1 (1 endpoint)
+     - -8.1
+     - -3.7 fast (8 endpoints); shift -113.3 at ``rst_pix_n``
+     - 0
+     - 0 router violations; 146 markers in M6.W.2 and V7.M7.EN.1 (92 of 459 windows)
+     - 6,612 (sign-off cell area), 49,506 instances
+     - *Routing, GDS and the full sign-off*

@@ -1,6 +1,7 @@
 # Layout picture
-# Run as: klayout -zz -rd def_path=IN.def -rd png_path=OUT.png -r scripts/layout_picture.py
-# It draws cell and macro outlines and the placement regions, at 800 x 500 pixels, for runs/layout.png.
+# Run as: klayout -zz -rd def_path=IN.def -rd png_path=OUT.png [-rd show=REGIONS,M6,M7] -r scripts/layout_picture.py
+# It draws the layers named in show, by default the cell and macro outlines and the placement regions,
+# at 800 x 500 pixels, for runs/layout.png.
 
 import os
 import pya
@@ -27,11 +28,13 @@ view = pya.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
 
-# Show outlines and regions only
+# Show the layers that show names, by default the outlines and regions
+shown = show.split(",") if "show" in globals() and show else ["OUTLINE", "REGIONS"]
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = properties.source.split(" ")[0] in ("OUTLINE", "REGIONS")
+    name = properties.source.split(" ")[0]
+    properties.visible = any(name.split(".")[0].split("/")[0] == item for item in shown)
     layer.next()
 
 view.zoom_fit()

@@ -9,37 +9,45 @@ twelve `fakeram_256x128` SRAMs, three asynchronous clocks (`clk_pix` 925.9 ps, `
 1 ns, `clk_ahb` 2.5 ns) and the display DMA's 544-bit frame-buffer bus, which crosses it from
 west to east through two register stages.
 
-![Placed block](runs/layout.png)
+![Routed block, M4 to M7 and the bus columns](runs/layout.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst` and
 the design review in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. The block is built through detailed placement in CI, and a first pass
-took it through the clock tree and global route; closing timing at global route,
-detailed routing, GDS and the full `signoff` run are the next work. Figures are from commit 53e4c9b (RTL of
-commit 549e25b) and the runs recorded in `runs/`.
+Not signed off. The block has been routed to GDS and through the whole `signoff` run
+once, which gave SIGNOFF FAIL. Setup and hold miss by a few picoseconds at nine
+endpoints, and slew, clock slew, IR drop and two DRC rules of the power grid are open.
+The RTL is frozen at commit 549e25b with the outline below. Figures are from the flow of
+commit af74f50 and the sign-off run recorded in `runs/route_signoff.rst`, unless the
+run column names another record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS 0.63 V 100 C, 5% OCV | clk_pix WNS +112.7 ps after detailed placement, ideal clocks, TNS 0 | runs/placement.rst |
-| memory clock | 1,000 ps | clk_mem WNS +228.4 ps after detailed placement | runs/placement.rst |
-| fabric clock | 2,500 ps | clk_ahb WNS +782.1 ps after detailed placement | runs/placement.rst |
-| hold at FF | 8 ps uncertainty | +7.6 ps after the clock tree and repair; -102.4 ps at global route, 2,383 endpoints left when stopped | runs/cts_global_route.rst |
-| setup at global route | met | clk_pix -213.2 ps before repair, +1.0 ps after (run stopped in hold repair) | runs/cts_global_route.rst |
-| routing congestion | no overflow | 0 at global route | runs/cts_global_route.rst |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup -8.1 ps at 1 endpoint, TNS -8.1 ps (sign-off, func SS) | runs/route_signoff.rst |
+| memory clock | 1,000 ps | clk_mem setup +151.3 ps (func SS) | runs/worst_paths.txt |
+| fabric clock | 2,500 ps | clk_ahb setup +704.9 ps (func SS) | runs/worst_paths.txt |
+| hold | 8 ps uncertainty, every mode and corner | func: -3.7 ps at 8 endpoints (FF); shift: -113.3 ps at `rst_pix_n` before the constraint change | runs/route_signoff.rst |
+| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations, 146 DRC markers in 2 grid rules (92 of 459 windows) | runs/route_signoff.rst |
+| IR drop | at most 2% a rail | VDD 3.84%, VSS 3.99% | runs/route_signoff.rst |
+| power | reported | 59.18 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
+| clock slew | 60 ps at clock pins (sign-off) | 278 of 8,257 clock pins over, worst 320 ps (TT) | runs/route_signoff.rst |
+| SRAM clock lead | 40 to 60 ps | 13.3 to 95.9 ps, 4 of 12 within | runs/route_signoff.rst |
+| clk_mem columns | balanced within 10 ps | 5.0 ps (slow), 2.7 ps (fast) | runs/route_signoff.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
 | latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
-| placed instances | about 50,000 | 42,660 cells and 12 SRAMs after placement (`CURV_TERMS` 8) | runs/placement.rst |
-| outline | 1.6:1, 52% starting utilisation | core 263.52 x 163.89 um, 1.600:1, 52.1% | runs/placement.rst |
-| bus columns | at most 60% density | west 25.7%, east 30.4% | runs/placement.rst |
-| SLVT share | at most 28% of cells | 6.6% after detailed placement | runs/placement.rst |
+| placed instances | about 50,000 | 42,412 cells without fill, decap and taps (49,506 with the 7,094 taps) and 12 SRAMs | runs/route_signoff.rst |
+| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/route_signoff.rst |
+| SLVT share | at most 28% of cells | 5.6% | runs/route_signoff.rst |
+| scan | eight chains flushed on the final netlist | all eight pass | runs/route_signoff.rst |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
-| routing, IR drop, DRC, LVS, power, flow correlation, stage margins | see `doc/plan.rst` | not run yet | |
+| flow correlation, stage margins | see `doc/plan.rst` | not measured | |
 
-What stays open is listed in `signoff/pending`.
+What stays open is listed in `signoff/pending`. The routed-database ECO stage exists
+(`make eco`) but is not part of the flow, because its detailed route did not converge,
+and `make signoff` has not yet been run from a clean checkout in one go.
 
 ## Building and testing
 
@@ -60,6 +68,16 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make reset-xcheck` | the four-state reset simulation in Icarus |
+| `make final` | the clock tree, routing, fill and GDS, copied to `build/discovery_scl` |
+| `make signoff` | `make final`, then `signoff run` with `--record` and every project check below |
+| `make check-final` | outline, starting utilisation, placed instances and SLVT share of the final database |
+| `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
+| `make scan-flush` | the scan shift simulation through every chain of the final netlist |
+| `make worst-paths` | the worst setup and hold paths per clock and mode |
+| `make eco` | the routed-database ECO on the database saved after detailed routing |
+
+Each project check has a test that makes it fail on a bad input: `make check-scripts-test`,
+`make scan-flush-test`, `make reset-xcheck-test` and `make check-floorplan-test`.
 
 Results go to `build/`, which can be a link to a cache folder.
 
@@ -73,5 +91,6 @@ The project needs these tools installed on the machine:
 | OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`) | synthesis, floorplan, placement and the later stages |
 | Yosys with `read_slang`, OpenROAD | used through the flow |
 | Verilator 5 | the testbench, through `signoff` |
-| Icarus Verilog 13 | the four-state reset simulation |
+| Icarus Verilog 13 | the four-state reset simulation and the scan shift simulation |
+| KLayout with its Python module | the layout picture |
 | Python 3 with NumPy | the reference model and the case generator |
