@@ -68,8 +68,12 @@ route: global-route
 	$(ORFS) route
 
 # Run the ECO again on the routed database saved before it
+# The extraction runs in a session of its own, since it drops the router's patches.
 eco: tech
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract \
+		SCL_EXTRACT_DB=5_2_route_pre_eco.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+		SCL_ECO_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
 
 final: route
 	$(ORFS) finish

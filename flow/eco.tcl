@@ -3,12 +3,12 @@
 source $::env(SCL_FLOW)/timing_summary.tcl
 source $::env(SCL_FLOW)/sram_clock.tcl
 
-# Extract the routed parasitics for both corners
-# The kit has one extraction rule set, so both corners read the same SPEF.
-proc eco_extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# Read the routed parasitics for both corners
+# The kit has one extraction rule set, so both corners read the same SPEF. It is extracted in a
+# session of its own (flow/extract.tcl), because extract_parasitics drops the router's patches,
+# and a detailed route after it in the same session started from over 800,000 violations.
+proc eco_parasitics {spef} {
+    if {![file exists $spef]} { utl::error FLW 970 "No extracted parasitics in $spef." }
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 
@@ -56,15 +56,9 @@ proc eco_legalise {masters} {
     return [dict values $nets]
 }
 
-set spef_dir $::env(RESULTS_DIR)
-eco_extract $spef_dir/5_2_route_pre_eco.spef
+eco_parasitics $::env(SCL_ECO_SPEF)
 sram_clock_report
 timing_summary 5_2_route_pre_eco
-
-# Repair setup and hold on the routed parasitics, then route what changed
-# Each round repairs with the margins that the flow uses elsewhere and is judged again on a
-# fresh extraction. The rounds stop early once both corners meet setup and hold.
-set rounds [expr {[info exists ::env(SCL_ECO_ROUNDS)] ? $::env(SCL_ECO_ROUNDS) : 2}]
 
 # Take the flow's repair margins
 # The detailed route stage clears the other stages' settings, so the margins are set here again
@@ -72,27 +66,22 @@ set rounds [expr {[info exists ::env(SCL_ECO_ROUNDS)] ? $::env(SCL_ECO_ROUNDS) :
 foreach {name value} {SETUP_SLACK_MARGIN 0 HOLD_SLACK_MARGIN 10} {
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }
-for {set round 1} {$round <= $rounds} {incr round} {
-    set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps" $round $worst_setup $worst_hold]
-    if {$worst_setup >= 0 && $worst_hold >= 0} break
-
+# Repair setup and hold on the routed parasitics, then route what changed
+# The result is judged on a fresh extraction in another session.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+if {$worst_setup < 0 || $worst_hold < 0} {
     set masters [eco_lock]
     global_route -start_incremental
     repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -skip_gate_cloning -verbose
     set nets [eco_legalise $masters]
     foreach net $nets {
-        foreach wire [list [$net getWire]] {
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_connect
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_${round}_drc.rpt -verbose 1
-
-    eco_extract $spef_dir/5_2_route_eco_$round.spef
-    sram_clock_report
-    timing_summary 5_2_route_eco_$round
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 }

@@ -5,5 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+if {![info exists ::env(SCL_ECO_SPEF)]} { set ::env(SCL_ECO_SPEF) $::env(RESULTS_DIR)/5_2_route_pre_eco.spef }
 source $::env(SCL_FLOW)/eco.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -101,8 +101,14 @@ stood at 820,436 violations after 7 minutes and was stopped. With that fixed it 
 209 cells (one swapped to a lower Vt for setup, 173 hold buffers) and 418 nets, but the
 detailed route again stood at 883,423 violations after 12 minutes, so the fault lies in
 how the incremental route is set up, not in the number of nets. It was stopped too.
-The flow now only saves the routed database for it, ``make eco`` runs it on its own, and
-the final database is the routed one without an ECO.
+
+Both runs had extracted the parasitics in the same session, and ``extract_parasitics``
+drops the router's patches, so the detailed route started from a database that had lost
+them. The extraction now runs in a session of its own (``flow/extract.tcl``) and the ECO
+reads its SPEF. On the same routed database that version changed the same 209 cells and
+418 nets, and its detailed route stood at 345 violations at 30% of its first iteration,
+after 8 minutes. The flow still only saves the routed database for the ECO, ``make eco``
+runs it on its own, and the final database of this run is the routed one without an ECO.
 
 Project checks
 ==============
@@ -126,6 +132,19 @@ Project checks
    * - ``make worst-paths``
      - written for both modes; runs/worst_paths.txt holds the worst path of each clock,
        mode, corner and check from sign-off's own reports
+
+After the run
+=============
+
+With the shift constraints changed as above, ``signoff run --only
+exceptions,constrained,slack,sdc`` on the same final database passed exceptions (3 of 3),
+constrained (19 of 19) and sdc (22 of 22). Slack kept only the misses that the function
+mode already had::
+
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.008084 ns ... 1 of 18144 endpoints miss
+        fail hold/func/FF: -0.00367 ns ... 8 of 18112 endpoints miss
+        fail hold/shift/FF: -0.00367 ns ... 8 of 18092 endpoints miss
 
 What was not run
 ================

@@ -28,7 +28,7 @@ run column names another record.
 | pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup -8.1 ps at 1 endpoint, TNS -8.1 ps (sign-off, func SS) | runs/route_signoff.rst |
 | memory clock | 1,000 ps | clk_mem setup +151.3 ps (func SS) | runs/worst_paths.txt |
 | fabric clock | 2,500 ps | clk_ahb setup +704.9 ps (func SS) | runs/worst_paths.txt |
-| hold | 8 ps uncertainty, every mode and corner | func: -3.7 ps at 8 endpoints (FF); shift: -113.3 ps at `rst_pix_n` before the constraint change | runs/route_signoff.rst |
+| hold | 8 ps uncertainty, every mode and corner | -3.7 ps at 8 endpoints (FF, both modes), after the shift constraints were changed | runs/route_signoff.rst |
 | routing | no overflow, no DRC | 0 overflow at global route, 0 router violations, 146 DRC markers in 2 grid rules (92 of 459 windows) | runs/route_signoff.rst |
 | IR drop | at most 2% a rail | VDD 3.84%, VSS 3.99% | runs/route_signoff.rst |
 | power | reported | 59.18 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
