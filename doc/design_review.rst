@@ -10,8 +10,9 @@ recomputed its budgets, and reported only faults that they could show with a fai
 case. The first review found R1 to R10 and the minor findings M1 to M10. A second review
 of the revised plan found S1 to S5. The specification carries every fix. A test or run
 marked passes has been run on the design as it stands, as recorded under *Testbench,
-coverage and mutants* and *Placement at full size* in the run records. A test or run
-marked planned has not been run yet.
+coverage and mutants*, *Placement at full size* and *Routing, GDS and the full sign-off*
+in the run records. A test or run marked fails was run and missed, and the miss stands in
+the sign-off's open items.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ marked planned has not been run yet.
      - serious
      - Every gate's enable includes its domain's synchronous reset.
      - ``+test=reset_pix`` with ``quad_ready`` low (passes), and sign-off gate-level
-       simulation of every bench run from random starts and all ones (planned)
+       simulation of every bench run from random starts and all ones (passes)
    * - R5
      - A write in the first cycle after HRESETn rose was sampled while a synchronised
        reset still held the registers. It completed with OKAY and was lost.
@@ -107,7 +108,7 @@ marked planned has not been run yet.
      - minor
      - In output row 0 row -1 is taken from row 0, never from a line SRAM.
      - ``+test=images`` against the model (passes), and sign-off gate-level simulation,
-       which starts the SRAMs with random contents (planned)
+       which starts the SRAMs with random contents (passes)
    * - M2
      - Eight spare bits cannot hold a three-way decision for six sites.
      - minor
@@ -148,25 +149,29 @@ marked planned has not been run yet.
      - minor
      - Each SRAM is clocked 40 to 60 ps ahead of the registers that drive it, and the
        channel capture registers join the size estimate.
-     - Clock report at every corner and sign-off hold at the fast corner (planned)
+     - Clock report at every corner (fails, 4 of 12 SRAMs within 40 to 60 ps) and
+       sign-off hold at the fast corner (the misses in its report end on status
+       registers, none on an SRAM input)
    * - M8
      - ``dma_in`` has a zero minimum delay from the mean clock arrival, so skew between
        the bus columns comes straight off hold.
      - minor
      - The two clk_mem columns are balanced within 10 ps from a root between them.
-     - Clock report of clk_mem skew and sign-off hold on ``dma_in`` (planned)
+     - Clock report of clk_mem skew (passes, 5.0 ps) and sign-off hold on ``dma_in``
+       (passes)
    * - M9
      - Sign-off adds 2.5 mW per SRAM to its Liberty power, which is 2.9 mW with an
        ungated clock.
      - minor
      - Each SRAM's clock is gated by its own access enable.
-     - Sign-off power and IR drop on the workload's activity (planned)
+     - Sign-off power on the workload's activity (passes, 59.18 mW) and IR drop (fails,
+       3.84% and 3.99%)
    * - M10
      - M8 runs parallel to the rails, so the mesh cannot reach the rails of a channel or
        bus column without vertical straps of its own.
      - minor
      - Every channel and bus column has its own M5 straps.
-     - Sign-off grid and IR drop checks (planned)
+     - Sign-off grid check (passes) and IR drop check (fails, 3.84% and 3.99%)
    * - S1
      - Mid-line, with both access streams in band 1, an L2 access fell at clock T and an
        I access at T+1. A one-clock pause of ``pix_valid`` moved the L2 access to T+1
