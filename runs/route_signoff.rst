@@ -107,9 +107,9 @@ drops the router's patches, so the detailed route started from a database that h
 them. The extraction now runs in a session of its own (``flow/extract.tcl``) and the ECO
 reads its SPEF. On the same routed database that version changed the same 209 cells and
 418 nets, and its detailed route ended its first iteration at 776 violations after 27
-minutes, against 18,024 for the whole block's first iteration. Its second iteration was at
-712 violations at 40% when this record was written, so whether it converges, and what
-slack it leaves, is not known yet. The flow still only saves the routed database for the ECO, ``make eco``
+minutes, against 18,024 for the whole block's first iteration. It was stopped at 50% of
+its second iteration, still at 712 violations, so whether it converges, and what slack it
+leaves, is not known yet. The flow still only saves the routed database for the ECO, ``make eco``
 runs it on its own, and the final database of this run is the routed one without an ECO.
 
 Project checks
