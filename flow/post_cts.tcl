@@ -15,6 +15,12 @@ set ::clock_tree_built 1
 source $::env(SCL_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Split the leaves whose sinks lie far apart, before the chains follow the leaves
+source $::env(SCL_FLOW)/clock_leaf_split.tcl
+source $::env(SCL_FLOW)/legalise.tcl
+clock_leaf_split 25.0
+legalise_repairs
+
 # Stitch the chains again, leaf by leaf
 set ::scan_order clock
 source $::env(SCL_FLOW)/scan_stitch.tcl
@@ -24,7 +30,7 @@ estimate_parasitics -placement
 # Each gate goes on the clk_pix tree net that clocks its SRAM closest to 50 ps ahead of the mean
 # arrival at the registers that drive the SRAM, with a penalty for the wire to a distant net.
 source $::env(SCL_FLOW)/sram_clock.tcl
-sram_clock_attach 50.0
+sram_clock_attach 50.0 2 {{} {estimate_parasitics -placement}}
 estimate_parasitics -placement
 sram_clock_report
 
@@ -33,7 +39,6 @@ timing_summary 4_1_cts_tree
 repair_timing_helper
 
 # Legalise and connect the repair cells
-source $::env(SCL_FLOW)/legalise.tcl
 legalise_repairs
 
 estimate_parasitics -placement

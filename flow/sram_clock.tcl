@@ -61,7 +61,7 @@ proc sram_clock_tree_nets {} {
             set arrival [sram_clock_arrival [get_pins [$inst getName]/Y]]
             if {$arrival eq ""} continue
             lassign [$inst getLocation] x y
-            lappend found [list [$output getNet] $arrival $x $y]
+            lappend found [list [$output getNet] $arrival $x $y [$inst getName]]
             lappend nets [$output getNet]
         }
     }
@@ -69,41 +69,57 @@ proc sram_clock_tree_nets {} {
 }
 
 # Connect every SRAM clock gate to the tree net that gives the lead closest to the target
-# The first pass takes a guess at the gate's own delay and the second corrects it with the
-# delay measured on the first net.
-proc sram_clock_attach {lead} {
+# A net's lead is predicted from its driver's arrival, the wire to the gate at a rate per um and
+# the gate's own delay. The first pass guesses the rate and the delay, and each later pass
+# measures them on the net chosen before. The update script runs around every change, so that
+# the new wire's parasitics count. A second sweep lets every gate see the loads that the others added.
+proc sram_clock_attach {lead sweeps update} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set tree [sram_clock_tree_nets]
     puts "SRAM clock: [llength $tree] clk_pix tree nets to choose from"
-    dict for {gate_name sram_name} [sram_clock_gates] {
-        set gate [$block findInst $gate_name]
-        set pin [$gate findITerm CLK]
-        lassign [$gate getLocation] gate_x gate_y
-        set sram [get_cells $sram_name]
-        lassign [sram_register_arrival $sram] registers count
-        set gate_delay 45.0
-        foreach pass {1 2} {
-            set best ""
-            set best_cost 1e30
-            foreach item $tree {
-                lassign $item net arrival x y
+    for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
+        dict for {gate_name sram_name} [sram_clock_gates] {
+            set gate [$block findInst $gate_name]
+            set pin [$gate findITerm CLK]
+            lassign [$gate getLocation] gate_x gate_y
+            set sram [get_cells $sram_name]
+            set gate_delay 45.0
+            set rate 0.3
+            foreach pass {1 2 3} {
+                lassign [sram_register_arrival $sram] registers count
+                set best ""
+                set best_cost 1e30
+                foreach item $tree {
+                    lassign $item net arrival x y driver
+                    set arrival [sram_clock_arrival [get_pins $driver/Y]]
+                    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
+                    set predicted [expr {$arrival + $rate * $distance + $gate_delay}]
+                    set cost [expr {abs($registers - $lead - $predicted) + 0.1 * $distance}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best $item
+                    }
+                }
+                lassign $best net arrival x y driver
+                if {[$pin getNet] ne $net} {
+                    uplevel #0 [lindex $update 0]
+                    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+                    $pin connect $net
+                    uplevel #0 [lindex $update 1]
+                }
+                sta::worst_slack_cmd max
+                set sram_arrival [sram_clock_arrival [get_pins $sram_name/clk]]
+                set gate_arrival [sram_clock_arrival [get_pins $gate_name/CLK]]
+                set gate_delay [expr {$sram_arrival - $gate_arrival}]
                 set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
-                set cost [expr {abs($registers - $lead - $gate_delay - $arrival) + 0.5 * $distance}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best $item
+                if {$distance > 5.0} {
+                    set rate [expr {max(0.0, $gate_arrival - [sram_clock_arrival [get_pins $driver/Y]]) / $distance}]
                 }
             }
-            lassign $best net arrival
-            if {[$pin getNet] ne "NULL"} { $pin disconnect }
-            $pin connect $net
-            sta::worst_slack_cmd max
-            set sram_arrival [sram_clock_arrival [get_pins $sram_name/clk]]
-            set gate_delay [expr {$sram_arrival - [sram_clock_arrival [get_pins $gate_name/CLK]]}]
+            puts [format "SRAM clock: sweep %d, %s on %s, registers (%d) at %.1f ps, SRAM at %.1f ps, lead %.1f ps" \
+                $sweep $sram_name [$net getName] $count $registers $sram_arrival [expr {$registers - $sram_arrival}]]
         }
-        puts [format "SRAM clock: %s on %s, registers (%d) at %.1f ps, SRAM at %.1f ps, lead %.1f ps" \
-            $sram_name [$net getName] $count $registers $sram_arrival [expr {$registers - $sram_arrival}]]
     }
 }
 
