@@ -63,19 +63,22 @@ cts: place
 global-route: cts
 	$(ORFS) 5_1_grt
 
-# Detailed route with the routed-database ECO, fill, final report and GDS
+# Detailed route and fill
+# The detailed-route step saves its database for the ECO before fill.
 route: global-route
 	$(ORFS) route
 
-# Run the ECO again on the routed database saved before it
-# The extraction runs in a session of its own, since it drops the router's patches.
-eco: tech
+# Routed-database ECO, then fill again
+# The extraction runs in a session of its own, since it drops the router's patches. The ECO
+# writes the routed database anew, so the flow's fill step runs again on it.
+eco: route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract \
 		SCL_EXTRACT_DB=5_2_route_pre_eco.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 		SCL_ECO_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
+	$(ORFS) route
 
-final: route
+final: eco
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(VIEWS)/final.odb
 	cp $(RESULTS)/6_final.gds $(VIEWS)/final.gds

@@ -1,10 +1,26 @@
-# Routed-database ECO as a stage of its own
+# Routed-database ECO
 
-# Restarts the ECO from the database that detailed routing saved before it, and writes the
-# routed database that the fill step reads.
+# The ECO restarts from the database that detailed routing saved, reads the parasitics extracted
+# from it in a session of its own, and writes the routed database that the fill step reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-if {![info exists ::env(SCL_ECO_SPEF)]} { set ::env(SCL_ECO_SPEF) $::env(RESULTS_DIR)/5_2_route_pre_eco.spef }
-source $::env(SCL_FLOW)/eco.tcl
+source $::env(SCL_FLOW)/timing_summary.tcl
+source $::env(SCL_FLOW)/sram_clock.tcl
+source $::env(SCL_FLOW)/eco_vt.tcl
+
+# Read the extracted parasitics for both corners
+# The kit has one extraction rule set, so both corners read the same SPEF.
+if {![file exists $::env(SCL_ECO_SPEF)]} { utl::error FLW 970 "No extracted parasitics in $::env(SCL_ECO_SPEF)." }
+foreach corner {slow fast} { read_spef -corner $corner $::env(SCL_ECO_SPEF) }
+sram_clock_report
+timing_summary 5_2_route_pre_eco
+
+# Swap flavours for hold, then for setup
+# Hold is mended to 3 ps where the cell keeps 30 ps of setup, and setup to 3 ps where the cell
+# keeps 15 ps of hold. Sign-off extracts the same wires with the same rules.
+set hold_swaps [eco_vt_repair hold 3.0 30.0 6]
+set setup_swaps [eco_vt_repair setup 3.0 15.0 6]
+puts "ECO: $hold_swaps cells slowed for hold, $setup_swaps sped up for setup"
+timing_summary 5_2_route_eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
