@@ -9,12 +9,6 @@ estimate_parasitics -global_routing
 sram_clock_report
 timing_summary 5_1_grt_routed
 
-# Hang the SRAM clock gates again with the routed clock wires
-# With placement parasitics the leads came out at 20 to 39 ps, and global routing spread them to
-# 25 to 124 ps. Each change is routed before the next lead is measured.
-sram_clock_attach 50.0 1 {{global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}}
-sram_clock_report
-
 # Repair slew and capacitance, then setup and hold, rerouting what moved
 # This takes the place of the flow's own repair at this stage, whose legalisation would push the
 # hold buffers out of the bus columns. Slew and capacitance are repaired to 20% inside their limits
