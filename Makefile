@@ -117,6 +117,32 @@ clock-report: tech
 check-scripts-test: tech
 	bash tests/check_scripts_test.sh
 
+# Layer RC and stage margins against the extracted final layout
+# The correlation extracts again in a session of its own and never saves the database.
+.PHONY: flow-correlation stage-margins flow-checks-test
+REPORTS = $(WORK)/reports/asap7/discovery_scl/base
+FINAL_SPEF = $(RESULTS)/6_final.spef
+STAGE_TABLES = $(REPORTS)/3_5_place_dp_endpoint_slack.tsv $(REPORTS)/4_cts_endpoint_slack.tsv \
+	$(REPORTS)/5_1_grt_endpoint_slack.tsv
+
+flow-correlation: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_correlation.tcl RUN_LOG_NAME_STEM=flow_correlation SCL_DB=$(FINAL_DB) \
+		SCL_CORRELATION_TABLE=$(BUILD)/flow_correlation.tsv
+	python3 scripts/flow_correlation.py $(BUILD)/flow_correlation.tsv
+
+# The placement tables come from the flow's own hooks, the others from each stage's database.
+stage-margins: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=4_cts_endpoint_slack \
+		SCL_STAGE=4_cts SCL_PARASITICS=placement
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=5_1_grt_endpoint_slack \
+		SCL_STAGE=5_1_grt SCL_PARASITICS=global_routing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=6_final_endpoint_slack \
+		SCL_STAGE=6_final SCL_PARASITICS=spef SCL_DB=$(FINAL_DB) SCL_SPEF_SLOW=$(FINAL_SPEF) SCL_SPEF_FAST=$(FINAL_SPEF)
+	python3 scripts/stage_margins.py --final $(REPORTS)/6_final_endpoint_slack.tsv --margins $(STAGE_MARGINS_FILE) $(STAGE_TABLES)
+
+flow-checks-test:
+	FLOW_CHECKS_TEST_DIR=$(BUILD)/flow_checks_test bash tests/flow_checks_test.sh
+
 # Bad-input tests of the reset simulation and the floorplan check
 reset-xcheck-test:
 	RESET_TEST_DIR=$(BUILD)/reset_xcheck_test bash tests/reset_xcheck_test.sh
@@ -192,7 +218,8 @@ ci:
 # Sign-off: the command and the project's own checks on the final layout
 # Every check runs even when an earlier one fails, and the summary names those that failed.
 SIGNOFF_CHECKS = check-final clock-report scan-flush reset-xcheck check-floorplan worst-paths \
-	check-scripts-test scan-flush-test reset-xcheck-test check-floorplan-test
+	flow-correlation stage-margins check-scripts-test scan-flush-test reset-xcheck-test \
+	check-floorplan-test flow-checks-test
 
 signoff-run:
 	failed=""; \
