@@ -26,7 +26,9 @@ proc clock_leaf_clusters {sinks reach} {
 # Give each far cluster of a leaf its own copy of the leaf buffer
 # The tree builder's clusters follow the H-tree's regions, and a gated branch whose registers lie
 # in several pin channels got leaves whose sinks were up to 117 um apart. Those routed with clock
-# slew up to 320 ps. The copy hangs on the same parent net, so it stays at the leaf's level.
+# slew up to 320 ps. The copy hangs on the same parent net, so it stays at the leaf's level. Only
+# leaves of registers are split: a copy that took a clock gate moved its whole branch, by 57 ps
+# with placement parasitics, and hold at global route then missed by 43 ps.
 proc clock_leaf_split {reach} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -41,7 +43,8 @@ proc clock_leaf_split {reach} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-            if {[[$inst getMaster] getType] eq "BLOCK" || [string match clkbuf* [$inst getName]]} { set leaf 0 }
+            set master [$inst getMaster]
+            if {![$master isSequential] || [string match ICG* [$master getName]]} { set leaf 0 }
             lassign [$inst getLocation] x y
             lappend sinks [list $iterm $x $y]
         }
