@@ -1084,6 +1084,22 @@ corner a read uses about 240 ps of clock to output (218 ps in the typical-only m
 with the 10% derate), and a write about 55 ps of setup plus the 60 ps of early clock,
 so both leave more than half of the 925.9 ps period for wires and logic (estimate).
 
+The tree builder does not place the SRAM clock gates. Before the tree is built they are
+taken off clk_pix, and after it each gate is hung on the clk_pix tree net whose predicted
+lead is closest to 50 ps. The prediction adds the net driver's arrival, the wire to the
+gate at a rate per micron, and the gate's own delay. Each of three passes measures the
+rate and the delay on the net chosen before, with the parasitics estimated again after
+every change, and a second sweep over the twelve gates takes in the load that the others
+added. The leads drift once the clock wires are routed, because the registers' gated
+branches gain more delay from their routed wires than the short SRAM branches do.
+
+The tree builder clusters sinks inside the regions of its H-tree. A gated branch whose
+registers lie in several pin channels then got leaves whose sinks were up to 117 um
+apart, which routed with clock slew of up to 320 ps. After the tree, every register more
+than 25 um from its cluster is moved to a copy of the leaf buffer, which hangs on the
+same parent net and so stays at the leaf's level. Leaves that drive clock gates are left
+alone, because a copy there moves the whole gated branch.
+
 Bus clock
 ---------
 
@@ -1135,10 +1151,17 @@ that sign-off adds to each SRAM makes the figure conservative.
 
 The grid has M1 and M2 rails (0.018 um, every row), vertical M5 straps down to the
 rails, and a mesh of M8 (horizontal) and M9 (vertical), with the supply pins on M9. M8
-runs parallel to the rails, so the rails are reached only through the vertical straps,
-and every channel and bus column has its own. Over each SRAM, a macro grid of M5 straps
-crosses its 110 M4 power stripes. The M5 to M8 connections need an explicit cut pitch to
-meet the deck's via spacing.
+runs parallel to the rails, so the rails are reached only through the vertical straps.
+The core straps (0.12 um) come in pairs at a quarter of the SRAM pair pitch, so that a
+pair runs down the middle of every pin channel. Each bus column gets a pair every 3 um,
+because above the core rows its rows reach no other strap. M8 and M9 straps are 1.6 um
+wide, M8 every 10.8 um and M9 every 21.6 um. Over each SRAM, a macro grid of M5 straps
+every 3 um crosses its 110 M4 power stripes. Its halo is 0.5 um below the SRAM, so that
+the core straps reach the top rail of the last row.
+
+The deck limits the cut stacks. The M5 to M8 stacks keep seven rows of cuts at a
+0.078 um pitch, which holds their M6 pads under the 0.64 um limit on M6 height and
+leaves M7 enclosing the V7 ends. The M8 to M9 cuts stand at a 0.114 um pitch.
 
 .. list-table:: Drop budget per rail, strip at 1.6 uA/um2 (estimate)
    :header-rows: 1
@@ -1157,28 +1180,30 @@ meet the deck's via spacing.
      - 0.4
      - 2
    * - M5 straps
-     - 0.12 um, one pair every 10.8 um, 3.9 ohm/um
+     - 0.12 um, one pair every 9.985 um, 3.9 ohm/um
      - 1.0
      - 3
    * - M5 to M8 vias
-     - four cuts per level, 7 ohm
-     - 1.3
+     - seven cuts per level, 4.1 ohm
+     - 0.8
      - 3
    * - M8 straps
-     - 0.5 um, one pair every 10.8 um, 0.67 ohm/um
-     - 0.7
+     - 1.6 um, one pair every 10.8 um, 0.25 ohm/um
+     - 0.3
      - 2
    * - M8 to M9 vias and M9 pins
-     - M9 0.5 um, one pair every 21.6 um, each strap a pin
-     - 0.6
+     - M9 1.6 um, one pair every 21.6 um, each strap a pin
+     - 0.3
      - 2
    * - Total
      -
-     - 4.4
+     - 3.2
      - 14
 
 The strip's average current density is about 1.4 uA/um2 (20 mW at 0.70 V over
 20,200 um2). The table takes 1.6 uA/um2 to cover the denser channels, and the plan
 leaves a factor of about three for local density. The bus columns run at about four
-times the strip's density, so each gets two strap pairs, and each channel gets one. Over each SRAM (about 4.0 mA with the added 2.5 mW), four M5
-strap pairs of 0.216 um give about 3.6 mV from the M9 pins to the M4 stripes.
+times the strip's density, and their rows reach only the column's own straps, which
+the 3 um pitch keeps within 1.5 um of every register. Each SRAM draws about 4.0 mA with
+the added 2.5 mW, which five M5 strap pairs of 0.12 um carry from the M8 mesh to its M4
+stripes.

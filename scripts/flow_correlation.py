@@ -50,6 +50,8 @@ def main():
     parser.add_argument("table", help="table written by flow_correlation.tcl")
     parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7")
     parser.add_argument("--limit", type=float, default=5.0, help="percent")
+    parser.add_argument("--write-capacitance", metavar="FILE",
+                        help="write OpenRCX's C per layer for the technology set-up, then compare as usual")
     args = parser.parse_args()
     layers = args.layers.split()
 
@@ -86,6 +88,22 @@ def main():
                 if abs(diff) > args.limit:
                     failures.append(f"{corner} {layer}: {name} differs by {diff:+.1f}%, limit {args.limit:g}%")
     print("R in ohm/um, C in fF/um. OpenRCX's C includes coupling at full value, whose share is in the last column.")
+
+    # Write the capacitance table that the technology set-up reads
+    # The extraction has one rule set, so the first corner's figures serve every corner.
+    if args.write_capacitance and not problems and corners:
+        found = {row["layer"]: row for row in rows if row["corner"] == corners[0]}
+        missing = [layer for layer in layers if layer not in found]
+        if missing:
+            problems.append(f"no OpenRCX capacitance for {' '.join(missing)}")
+        else:
+            with open(args.write_capacitance, "w") as table:
+                table.write("# OpenRCX's capacitance per layer on the routed layout, coupling included\n")
+                table.write(f"# Written by scripts/flow_correlation.py from {args.table}\n")
+                table.write("layer\tcapacitance_ff_um\n")
+                for layer in layers:
+                    table.write(f"{layer}\t{found[layer]['rcx_c_ff_um']:.5f}\n")
+            print(f"flow_correlation: wrote {args.write_capacitance}")
 
     # Report
     for problem in problems + failures:
