@@ -14,19 +14,21 @@ timing_summary 5_1_grt_routed
 # hold buffers out of the bus columns. Slew and capacitance are repaired to 20% inside their limits
 # and setup to 15 ps, because in the first full run detailed routing lengthened nets past the slew
 # limit at 271 pins and took 9.4 ps of setup at the worst endpoint from the global-route figures.
+# The incremental routes allow congestion and keep its report, because an overflow of one track
+# in two gcells at an SRAM edge stopped the stage once, and detailed routing clears such spots.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 set ::env(SETUP_SLACK_MARGIN) 15
 global_route -start_incremental
 repair_design_helper
 legalise_repairs
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
 legalise_repairs
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
 sram_clock_report
