@@ -18,7 +18,7 @@ VIEWS = $(BUILD)/discovery_scl
 all: place
 
 # Technology set-up
-$(TECH)/setup.mk: flow/tech_setup.tcl
+$(TECH)/setup.mk: flow/tech_setup.tcl flow/layer_rc.tsv
 	tclsh flow/tech_setup.tcl $(PLATFORM_DIR) $(TECH) $(VT_LIST)
 
 tech: $(TECH)/setup.mk

@@ -101,21 +101,35 @@ foreach vt $vts {
 }
 
 # Layer RC
-# M1 to M7 and the vias follow the platform's correlated values. M8 and M9 take their resistance
-# per micron from the kit's extraction rules, because the platform leaves them at zero and the
-# power analysis stops there. Clock wires are estimated on M5, where the tree is routed, not at
-# the platform's 51 ohm/um average.
+# M1 and the vias follow the platform's values. M2 to M9 take their resistance per micron from
+# the kit's extraction rules, at the minimum width. M2 to M7 take their capacitance per micron
+# from flow/layer_rc.tsv, which holds OpenRCX's figures on this block's routed layout, coupling
+# included, because the platform's values were up to 15% off them. Clock wires are estimated on
+# M5, where the tree is routed, not at the platform's 51 ohm/um average.
 set layer_rc {}
 foreach line [split [read_text $platform/setRC.tcl] \n] {
-    if {[regexp {^\s*(set_layer_rc|set_wire_rc -signal)\s} $line]} { lappend layer_rc [string trim $line] }
+    if {[regexp {^\s*set_layer_rc -layer M1\s} $line] || [regexp {^\s*(set_layer_rc -via|set_wire_rc -signal)\s} $line]} {
+        lappend layer_rc [string trim $line]
+    }
 }
-if {[llength $layer_rc] < 15} { fail "unexpected layer RC in $platform/setRC.tcl" }
+if {[llength $layer_rc] < 10} { fail "unexpected layer RC in $platform/setRC.tcl" }
+set correlation {}
+foreach line [split [read_text [file join [file dirname [info script]] layer_rc.tsv]] \n] {
+    if {$line eq "" || [string match #* $line] || [string match layer* $line]} continue
+    if {![regexp {^(M[2-7])\t([0-9.eE+-]+)$} $line - layer capacitance]} { fail "unparsed line in flow/layer_rc.tsv: $line" }
+    dict set correlation $layer $capacitance
+}
 set rules [read_text $platform/rcx_patterns.rules]
-foreach layer {8 9} {
+foreach layer {2 3 4 5 6 7 8 9} {
     if {![regexp "Metal $layer RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)" $rules - resistance]} {
         fail "no M$layer resistance in the extraction rules"
     }
-    lappend layer_rc "set_layer_rc -layer M$layer -resistance $resistance"
+    if {$layer <= 7} {
+        if {![dict exists $correlation M$layer]} { fail "no M$layer capacitance in flow/layer_rc.tsv" }
+        lappend layer_rc "set_layer_rc -layer M$layer -resistance $resistance -capacitance [dict get $correlation M$layer]"
+    } else {
+        lappend layer_rc "set_layer_rc -layer M$layer -resistance $resistance"
+    }
 }
 lappend layer_rc "set_wire_rc -clock -layer M5"
 set channel [open $out/layer_rc.tcl w]

@@ -99,7 +99,10 @@ def main():
         else:
             with open(args.write_capacitance, "w") as table:
                 table.write("# OpenRCX's capacitance per layer on the routed layout, coupling included\n")
-                table.write(f"# Written by scripts/flow_correlation.py from {args.table}\n")
+                with open(args.table) as source:
+                    origin = [line.strip() for line in source if line.startswith("# database")]
+                table.write("# Written by scripts/flow_correlation.py --write-capacitance from the table of\n")
+                table.write(f"# scripts/flow_correlation.tcl, {origin[0][2:] if origin else 'database unknown'}\n")
                 table.write("layer\tcapacitance_ff_um\n")
                 for layer in layers:
                     table.write(f"{layer}\t{found[layer]['rcx_c_ff_um']:.5f}\n")
