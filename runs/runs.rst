@@ -99,3 +99,33 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations; 146 markers in M6.W.2 and V7.M7.EN.1 (92 of 459 windows)
      - 6,612 (sign-off cell area), 49,506 instances
      - *Routing, GDS and the full sign-off*
+   * - New grid and leaf split, attempt B
+     - a1cab35
+     - global route and repair, stopped in detailed route
+     - -673.4 after repair (+16.5 before hold repair)
+     - -3,136.1
+     - -41.4 fast (20 endpoints), 6,192 hold buffers
+     - 0
+     - not routed
+     - 51,624 instances
+     - *Supply grid, clock leaves and ECO*
+   * - Register leaves only, attempt C
+     - 2a58999
+     - clock tree; global route stopped at an overflow of 1
+     - +34.7 (clock tree)
+     - 0
+     - +12.1 (fast -3.7 at 1 endpoint), 3,252 hold buffers
+     - 1 in 2 gcells after repair
+     - not routed
+     - 46,990 instances after the tree
+     - *Supply grid, clock leaves and ECO*
+   * - Threshold-voltage ECO on the first routed database
+     - e71c701 (ECO), af74f50 (database)
+     - GDS, ``signoff run`` (SIGNOFF OPEN)
+     - +3.9
+     - 0
+     - -0.5 fast (1 endpoint)
+     - 0
+     - as the first run
+     - 49,506 instances, 10 cells swapped
+     - *Supply grid, clock leaves and ECO*

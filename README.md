@@ -16,19 +16,25 @@ the design review in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. The block has been routed to GDS and through the whole `signoff` run
-once, which gave SIGNOFF FAIL. Setup and hold miss by a few picoseconds at nine
-endpoints, and slew, clock slew, IR drop and two DRC rules of the power grid are open.
-The RTL is frozen at commit 549e25b with the outline below. Figures are from the flow of
-commit af74f50 and the sign-off run recorded in `runs/route_signoff.rst`, unless the
-run column names another record.
+Not signed off. The block has been routed to GDS once, with the flow of commit af74f50,
+and the threshold-voltage ECO of commit e71c701 has since been applied to that routed
+database. The whole `signoff` run on the result gave SIGNOFF OPEN: setup is met, hold
+misses by 0.5 ps at one endpoint, and slew, clock slew, port skew, IR drop and two DRC
+rules of the power grid are open. The RTL is frozen at commit 549e25b with the outline
+below. Figures are from that sign-off run, recorded in `runs/grid_clock_eco.rst` and
+`runs/signoff.csv`, unless the run column names another record.
+
+The flow at the head of main differs from the one that made that database: a denser
+supply grid, split clock leaves, repair margins at global route, the ECO inside
+`make final`, and layer RC from OpenRCX. It has reached global routing but has not yet
+produced a routed database, so none of the figures below come from it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup -8.1 ps at 1 endpoint, TNS -8.1 ps (sign-off, func SS) | runs/route_signoff.rst |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +3.9 ps (sign-off, func SS), -8.1 ps before the ECO | runs/grid_clock_eco.rst |
 | memory clock | 1,000 ps | clk_mem setup +151.3 ps (func SS) | runs/worst_paths.txt |
 | fabric clock | 2,500 ps | clk_ahb setup +704.9 ps (func SS) | runs/worst_paths.txt |
-| hold | 8 ps uncertainty, every mode and corner | -3.7 ps at 8 endpoints (FF, both modes), after the shift constraints were changed | runs/route_signoff.rst |
+| hold | 8 ps uncertainty, every mode and corner | -0.5 ps at 1 endpoint (FF, both modes), -3.7 ps at 8 before the ECO | runs/grid_clock_eco.rst |
 | routing | no overflow, no DRC | 0 overflow at global route, 0 router violations, 146 DRC markers in 2 grid rules (92 of 459 windows) | runs/route_signoff.rst |
 | IR drop | at most 2% a rail | VDD 3.84%, VSS 3.99% | runs/route_signoff.rst |
 | power | reported | 59.18 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
@@ -43,11 +49,11 @@ run column names another record.
 | scan | eight chains flushed on the final netlist | all eight pass | runs/route_signoff.rst |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
-| flow correlation, stage margins | see `doc/plan.rst` | not measured | |
+| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | missed on M2 (R +55.6%, C +9.7%), M3, M4 (R) and M7 (C -15.3%); the set-up now takes OpenRCX's figures | runs/grid_clock_eco.rst |
+| stage margins | 20 ps at the 200 worst endpoints | not measured | |
 
-What stays open is listed in `signoff/pending`. The routed-database ECO stage exists
-(`make eco`) but is not part of the flow, because its detailed route did not converge,
-and `make signoff` has not yet been run from a clean checkout in one go.
+What stays open is listed in `signoff/pending`. `make signoff` has not yet been run from a
+clean checkout in one go.
 
 ## Building and testing
 
@@ -68,16 +74,19 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make reset-xcheck` | the four-state reset simulation in Icarus |
-| `make final` | the clock tree, routing, fill and GDS, copied to `build/discovery_scl` |
+| `make final` | the clock tree, routing, the ECO, fill and GDS, copied to `build/discovery_scl` |
 | `make signoff` | `make final`, then `signoff run` with `--record` and every project check below |
 | `make check-final` | outline, starting utilisation, placed instances and SLVT share of the final database |
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
-| `make eco` | the routed-database ECO on the database saved after detailed routing |
+| `make eco` | the routed-database ECO (threshold-voltage swaps) on the database saved after detailed routing, then fill |
+| `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
+| `make stage-margins` | each stage's worst setup endpoints, less its margin, against the extracted final slack |
 
 Each project check has a test that makes it fail on a bad input: `make check-scripts-test`,
-`make scan-flush-test`, `make reset-xcheck-test` and `make check-floorplan-test`.
+`make scan-flush-test`, `make reset-xcheck-test`, `make check-floorplan-test` and
+`make flow-checks-test`.
 
 Results go to `build/`, which can be a link to a cache folder.
 
