@@ -101,8 +101,9 @@ Every attempt started from the same synthesis and a new placement on the new gri
        buffers
    * - D
      - 6c9ce94
-     - global route, then detailed route when the session ended
-     - see below
+     - global route done (58 min); detailed route started and not finished
+     - setup +6.2 (slow), hold -11.1 (fast) at 12 endpoints, 0 overflow after the last
+       repair
 
 In attempt B the leaf split had also split leaves of the macro tree, whose sinks are clock
 gates. The copy ``clkbuf_leaf_4_clk_pix_split2`` put 57 ps of wire ahead of the line-write
@@ -115,6 +116,13 @@ each. Commit 2a58999 splits register leaves only.
 Attempt C reached the end of the clock-tree stage with 3,252 hold buffers, setup +34.7 and
 hold +12.1 (slow) and -3.7 (fast, one endpoint), against 3,331 buffers, setup +28.8 and
 hold +17.8 (slow) and +7.4 (fast) in the first run.
+
+Attempt D is the flow at f8a6852 apart from the layer RC, which changed after its
+placement. Its global-route stage inserted 1,900 slew buffers and then 1,314 hold buffers,
+4,957 hold buffers in all, and left 50,595 instances (43,501 without taps). Its first
+incremental route after repair ended with congestion (GRT-0115), and the second without.
+Its detailed route was still in its first iteration when the session ended, so it gave no
+routed database.
 
 The SRAM clock leads after the tree were 22.3 to 66.5 in attempt C, and on global routing
 they spread again (11.7 to 143.9 in attempt B), because the registers' gated branches
@@ -224,6 +232,7 @@ Not done
 ========
 
 - No routed database has been made with the new grid, so its IR drop and DRC are not
-  known, nor the clock slew after the leaf split.
+  known, nor the clock slew after the leaf split. Attempt D's hold miss of 11.1 ps at
+  global route is more than the ECO's swaps can mend if routing keeps it.
 - ``make signoff`` has not been run from a clean checkout.
 - The SRAM clock leads still drift between the tree and routing.

@@ -129,3 +129,13 @@ area; the twelve SRAMs add 16,854 um2.
      - as the first run
      - 49,506 instances, 10 cells swapped
      - *Supply grid, clock leaves and ECO*
+   * - New grid, register leaves, congestion allowed, attempt D
+     - 6c9ce94
+     - global route and repair; detailed route not finished
+     - +6.2
+     - 0
+     - -11.1 fast (12 endpoints), 4,957 hold buffers
+     - 0 after the last repair
+     - not routed
+     - 50,595 instances
+     - *Supply grid, clock leaves and ECO*

@@ -26,8 +26,9 @@ below. Figures are from that sign-off run, recorded in `runs/grid_clock_eco.rst`
 
 The flow at the head of main differs from the one that made that database: a denser
 supply grid, split clock leaves, repair margins at global route, the ECO inside
-`make final`, and layer RC from OpenRCX. It has reached global routing but has not yet
-produced a routed database, so none of the figures below come from it.
+`make final`, and layer RC from OpenRCX. Its last attempt reached the end of global
+routing (setup +6.2 ps, hold -11.1 ps at 12 endpoints, no overflow) but has not yet produced
+a routed database, so none of the figures below come from it.
 
 | target | specification | measured | run |
 |---|---|---|---|
