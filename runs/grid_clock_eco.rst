@@ -117,12 +117,12 @@ Attempt C reached the end of the clock-tree stage with 3,252 hold buffers, setup
 hold +12.1 (slow) and -3.7 (fast, one endpoint), against 3,331 buffers, setup +28.8 and
 hold +17.8 (slow) and +7.4 (fast) in the first run.
 
-Attempt D is the flow at f8a6852 apart from the layer RC, which changed after its
-placement. Its global-route stage inserted 1,900 slew buffers and then 1,314 hold buffers,
-4,957 hold buffers in all, and left 50,595 instances (43,501 without taps). Its first
-incremental route after repair ended with congestion (GRT-0115), and the second without.
-Its detailed route was still in its first iteration when the session ended, so it gave no
-routed database.
+Attempt D ran the flow of 6c9ce94, with the platform's layer RC, on the placement that
+all four attempts shared. Its global-route stage inserted 1,900 slew buffers and then 1,314
+hold buffers, 4,957 hold buffers in all, and left 50,595 instances (43,501 without taps).
+Its first incremental route after repair ended with congestion (GRT-0115), and the second
+without. Its detailed route was in its first iteration when this record was written, and
+the run was stopped there, so it gave no routed database.
 
 The SRAM clock leads after the tree were 22.3 to 66.5 in attempt C, and on global routing
 they spread again (11.7 to 143.9 in attempt B), because the registers' gated branches
