@@ -30,6 +30,19 @@ repair_timing_helper
 legalise_repairs
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# Repair hold again where legalisation undid it
+# In one run the legaliser moved 32 repair cells by up to 36 um after timing repair, and hold at
+# the fast corner fell from +10 ps to -11.1 ps at 12 endpoints.
 estimate_parasitics -global_routing
+set hold_slack [worst_slack -min]
+puts [format "Hold after legalisation: %.1f ps" $hold_slack]
+if {$hold_slack < 0} {
+    global_route -start_incremental
+    repair_timing_helper -hold
+    legalise_repairs
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+    estimate_parasitics -global_routing
+}
+
 sram_clock_report
 timing_summary 5_1_grt
