@@ -9,6 +9,16 @@ estimate_parasitics -global_routing
 sram_clock_report
 timing_summary 5_1_grt_routed
 
+# Hang the SRAM clock gates on the tree again, now with routed clock nets
+# With global-route parasitics the registers' clock came about 90 ps later than with the
+# placement estimate and the SRAMs' about 10 ps later, because the leaf nets run on M2 and M3
+# through many vias, and the leads grew from 34-67 ps to 36-148 ps. Every change is routed before
+# its arrival is measured.
+sram_clock_attach 50.0 2 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+estimate_parasitics -global_routing
+sram_clock_report
+timing_summary 5_1_grt_attached
+
 # Repair slew and capacitance, then setup and hold, rerouting what moved
 # This takes the place of the flow's own repair at this stage, whose legalisation would push the
 # hold buffers out of the bus columns. Slew and capacitance are repaired to 20% inside their limits
