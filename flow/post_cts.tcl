@@ -28,9 +28,10 @@ estimate_parasitics -placement
 
 # Hang the SRAM clock gates on the tree
 # Each gate goes on the clk_pix tree net that clocks its SRAM closest to 50 ps ahead of the mean
-# arrival at the registers that drive the SRAM, with a penalty for the wire to a distant net.
+# arrival at the registers that drive the SRAM, among the nets driven within 60 um of the gate,
+# with a penalty for the wire to a distant net.
 source $::env(SCL_FLOW)/sram_clock.tcl
-sram_clock_attach 50.0 2 {{} {estimate_parasitics -placement}}
+sram_clock_attach 50.0 60.0 2 {{} {estimate_parasitics -placement}}
 estimate_parasitics -placement
 sram_clock_report
 

@@ -73,7 +73,7 @@ proc sram_clock_tree_nets {} {
 # the gate's own delay. The first pass guesses the rate and the delay, and each later pass
 # measures them on the net chosen before. The update script runs around every change, so that
 # the new wire's parasitics count. A second sweep lets every gate see the loads that the others added.
-proc sram_clock_attach {lead sweeps update} {
+proc sram_clock_attach {lead reach sweeps update} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set tree [sram_clock_tree_nets]
@@ -86,14 +86,33 @@ proc sram_clock_attach {lead sweeps update} {
             set sram [get_cells $sram_name]
             set gate_delay 45.0
             set rate 0.3
+
+            # Leave out tree nets beyond the reach while any lies within it
+            # A gate hung on a net 190 um away saw 200 ps of clock slew with global-route parasitics.
+            set near {}
+            foreach item $tree {
+                lassign $item net arrival x y
+                if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron) <= $reach} { lappend near $item }
+            }
+            # Take the current net as the one to keep until a pass measures better
+            # A pass predicts from the rate and delay measured on another net, and one such
+            # choice with global-route parasitics gave a lead of -71 ps.
+            sta::worst_slack_cmd max
+            lassign [sram_register_arrival $sram] registers count
+            set kept [$pin getNet]
+            set kept_error 1e30
+            set sram_arrival [sram_clock_arrival [get_pins $sram_name/clk]]
+            if {$kept ne "NULL" && $sram_arrival ne ""} { set kept_error [expr {abs($registers - $sram_arrival - $lead)}] }
+
             foreach pass {1 2 3} {
                 lassign [sram_register_arrival $sram] registers count
                 set best ""
                 set best_cost 1e30
                 foreach item $tree {
                     lassign $item net arrival x y driver
-                    set arrival [sram_clock_arrival [get_pins $driver/Y]]
                     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
+                    if {$distance > $reach && [llength $near]} continue
+                    set arrival [sram_clock_arrival [get_pins $driver/Y]]
                     set predicted [expr {$arrival + $rate * $distance + $gate_delay}]
                     set cost [expr {abs($registers - $lead - $predicted) + 0.1 * $distance}]
                     if {$cost < $best_cost} {
@@ -116,6 +135,24 @@ proc sram_clock_attach {lead sweeps update} {
                 if {$distance > 5.0} {
                     set rate [expr {max(0.0, $gate_arrival - [sram_clock_arrival [get_pins $driver/Y]]) / $distance}]
                 }
+                lassign [sram_register_arrival $sram] registers count
+                set error [expr {abs($registers - $sram_arrival - $lead)}]
+                if {$error < $kept_error} {
+                    set kept $net
+                    set kept_error $error
+                }
+            }
+
+            # Go back to the best net measured
+            if {[$pin getNet] ne $kept} {
+                uplevel #0 [lindex $update 0]
+                $pin disconnect
+                $pin connect $kept
+                uplevel #0 [lindex $update 1]
+                sta::worst_slack_cmd max
+                set net $kept
+                lassign [sram_register_arrival $sram] registers count
+                set sram_arrival [sram_clock_arrival [get_pins $sram_name/clk]]
             }
             puts [format "SRAM clock: sweep %d, %s on %s, registers (%d) at %.1f ps, SRAM at %.1f ps, lead %.1f ps" \
                 $sweep $sram_name [$net getName] $count $registers $sram_arrival [expr {$registers - $sram_arrival}]]
