@@ -69,13 +69,18 @@ route: global-route
 	$(ORFS) route
 
 # Routed-database ECO, then fill again
-# The extraction runs in a session of its own, since it drops the router's patches. The ECO
-# writes the routed database anew, so the flow's fill step runs again on it.
+# Each extraction runs in a session of its own, since it drops the router's patches. The first
+# ECO adds and resizes cells and routes again, and the second swaps threshold flavours only, on a
+# new extraction. It writes the routed database anew, so the flow's fill step runs again on it.
 eco: route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract \
 		SCL_EXTRACT_DB=5_2_route_pre_eco.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route \
+		SCL_ECO_DB=5_2_route_pre_eco.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_pre_eco.spef SCL_ECO_OUT=5_2_route_eco_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
+		SCL_EXTRACT_DB=5_2_route_eco_route.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco_route.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-		SCL_ECO_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
+		SCL_ECO_DB=5_2_route_eco_route.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco_route.spef
 	$(ORFS) route
 
 final: eco

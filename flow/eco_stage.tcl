@@ -1,9 +1,9 @@
 # Routed-database ECO
 
-# The ECO restarts from the database that detailed routing saved, reads the parasitics extracted
-# from it in a session of its own, and writes the routed database that the fill step reads.
+# The ECO reads the routed database that SCL_ECO_DB names and the parasitics extracted from it
+# in a session of its own, and writes the routed database that the fill step reads.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+load_design $::env(SCL_ECO_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(SCL_FLOW)/timing_summary.tcl
 source $::env(SCL_FLOW)/sram_clock.tcl

@@ -1,0 +1,93 @@
+# Routed-database ECO with new cells
+
+# Hold buffers, slew buffers and sizing mend what threshold swaps alone cannot. Only new and
+# resized cells move. SCL_ECO_DB names the routed database in the results folder, SCL_ECO_OUT
+# the one to write.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(SCL_ECO_DB) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(SCL_FLOW)/timing_summary.tcl
+source $::env(SCL_FLOW)/legalise.tcl
+
+# Read the extracted parasitics for both corners
+if {![file exists $::env(SCL_ECO_SPEF)]} { utl::error FLW 980 "No extracted parasitics in $::env(SCL_ECO_SPEF)." }
+foreach corner {slow fast} { read_spef -corner $corner $::env(SCL_ECO_SPEF) }
+timing_summary 5_2_route_eco_start
+if {![grt::have_routes]} { utl::error FLW 981 "The routed database holds no global routes." }
+
+# Note every cell's master and place, and every net's pins
+set block [ord::get_db_block]
+set before_master [dict create]
+set before_place [dict create]
+foreach inst [$block getInsts] {
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
+    dict set before_place [$inst getName] [$inst getLocation]
+}
+proc eco_net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_pins [$net getName] [eco_net_pins $net]
+}
+
+# Repair slew, then setup, then hold, inside an incremental route
+# Slew is repaired to 10% inside its limit, since the nets that the ECO routes again are the only
+# ones whose parasitics are estimated.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+# Legalise the new and resized cells around the others
+# Unchanged cells are locked, so that the legaliser moves only what repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+legalise_repairs
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Take the wires off every net whose pins changed or whose cells moved or were resized
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName] \
+        && [dict get $before_place $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [eco_net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental -allow_congestion
+
+# Route the changed nets
+# The router takes up every net again from its guide, so all wires change a little, and the
+# threshold-voltage ECO that follows reads a new extraction.
+set arguments {-verbose 1}
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt {*}$arguments
+if {![design_is_routed]} { utl::error FLW 982 "The ECO left nets unrouted." }
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(SCL_ECO_OUT)
