@@ -6,6 +6,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SCL_ECO_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# Bar the kit's unwanted cells, as every stage of the flow does
+# Without this the slew repair once took an HB1xp67 to drive 110 um of wire (322 ps of delay).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SCL_FLOW)/timing_summary.tcl
 source $::env(SCL_FLOW)/legalise.tcl
 
