@@ -16,6 +16,14 @@ source $::env(SCL_FLOW)/legalise.tcl
 # Read the extracted parasitics for both corners
 if {![file exists $::env(SCL_ECO_SPEF)]} { utl::error FLW 980 "No extracted parasitics in $::env(SCL_ECO_SPEF)." }
 foreach corner {slow fast} { read_spef -corner $corner $::env(SCL_ECO_SPEF) }
+
+# Read the constraints again on the routed tree
+# The port budgets count from the registers' mean clock arrival, which moves after global
+# routing. With the global-route constraints one input path read +6.5 ps here and -9.0 ps at
+# sign-off, whose reference register was another one.
+set ::clock_tree_built 1
+source $::env(SCL_FUNC_SDC)
+set_propagated_clock [all_clocks]
 timing_summary 5_2_route_eco_start
 if {![grt::have_routes]} { utl::error FLW 981 "The routed database holds no global routes." }
 

@@ -13,6 +13,14 @@ source $::env(SCL_FLOW)/eco_vt.tcl
 # The kit has one extraction rule set, so both corners read the same SPEF.
 if {![file exists $::env(SCL_ECO_SPEF)]} { utl::error FLW 970 "No extracted parasitics in $::env(SCL_ECO_SPEF)." }
 foreach corner {slow fast} { read_spef -corner $corner $::env(SCL_ECO_SPEF) }
+
+# Read the constraints again on the routed tree
+# The port budgets count from the registers' mean clock arrival, which moves after global
+# routing. With the global-route constraints one input path read +6.5 ps here and -9.0 ps at
+# sign-off, whose reference register was another one.
+set ::clock_tree_built 1
+source $::env(SCL_FUNC_SDC)
+set_propagated_clock [all_clocks]
 sram_clock_report
 timing_summary 5_2_route_pre_eco
 
