@@ -139,3 +139,33 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - 50,595 instances
      - *Supply grid, clock leaves and ECO*
+   * - Attempt D routed, with the swap ECO
+     - 6c9ce94 (to global route), 597378f (route and ECO)
+     - GDS, ``signoff run`` (SIGNOFF FAIL on stale ir and drc rows)
+     - -24.8
+     - -33.8
+     - -9.3 fast (14 endpoints)
+     - 0
+     - 0 (92 of 459 windows); IR 1.65% / 1.84%
+     - 43,489 placed cells
+     - *New grid routed, and the routed ECO*
+   * - Clean checkout, OpenRCX layer RC, hold repair after legalisation
+     - 6e2b890
+     - global route and repair; not routed
+     - -2,073.3
+     - -49,667.6
+     - -117.7 fast (2 endpoints), 7,990 hold buffers
+     - 0
+     - not routed
+     - 53,421 instances
+     - *New grid routed, and the routed ECO*
+   * - Attempt D after two rounds of the routed ECO
+     - 6c9ce94 (to global route), 29b6e66 (ECO)
+     - GDS, ``signoff run --record`` (SIGNOFF FAIL on stale ir and drc rows)
+     - -9.0 (1 endpoint, input path)
+     - -9.0
+     - +3.9 fast
+     - 0
+     - 0 (92 of 459 windows); IR 1.66% / 1.85%
+     - 43,597 placed cells, 50,703 instances
+     - *New grid routed, and the routed ECO*

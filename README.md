@@ -16,45 +16,48 @@ the design review in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. The block has been routed to GDS once, with the flow of commit af74f50,
-and the threshold-voltage ECO of commit e71c701 has since been applied to that routed
-database. The whole `signoff` run on the result gave SIGNOFF OPEN: setup is met, hold
-misses by 0.5 ps at one endpoint, and slew, clock slew, port skew, IR drop and two DRC
-rules of the power grid are open. The RTL is frozen at commit 549e25b with the outline
-below. Figures are from that sign-off run, recorded in `runs/grid_clock_eco.rst` and
+Not signed off. The block is routed on its final supply grid: attempt D's global-route
+database (flow of commit 6c9ce94) was routed, taken through two rounds of the routed ECO
+(`flow/eco_route.tcl`, the second at commit 29b6e66) and the threshold-voltage ECO, and
+filled. The whole `signoff` run on it gave SIGNOFF FAIL: 23 checks pass, IR drop and DRC
+now pass and fail only on their old pending rows, and slack (setup -9.0 ps at one input
+path), clocks and electrical are open. The RTL is frozen at commit 549e25b with the outline
+below. Figures are from that sign-off run, recorded in `runs/route_eco.rst` and
 `runs/signoff.csv`, unless the run column names another record.
 
-The flow at the head of main differs from the one that made that database: a denser
-supply grid, split clock leaves, repair margins at global route, the ECO inside
-`make final`, and layer RC from OpenRCX. Its last attempt reached the end of global
-routing (setup +6.2 ps, hold -11.1 ps at 12 endpoints, no overflow) but has not yet produced
-a routed database, so none of the figures below come from it.
+The flow at the head of main differs from the one that made this database. Placement and
+the clock tree took the platform's layer RC there, and head takes OpenRCX's. Head also
+repairs hold again after legalisation at global route, chooses the SRAM clock gates again
+after global routing, moves distant clock leaf buffers to their registers, and reads the
+constraints again in both ECOs. The one run of head's layer RC, from a clean checkout,
+reached global route with setup -2,073 ps and was not routed, and the clock changes have not
+been through a full run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +3.9 ps (sign-off, func SS), -8.1 ps before the ECO | runs/grid_clock_eco.rst |
-| memory clock | 1,000 ps | clk_mem setup +151.3 ps (func SS) | runs/worst_paths.txt |
-| fabric clock | 2,500 ps | clk_ahb setup +704.9 ps (func SS) | runs/worst_paths.txt |
-| hold | 8 ps uncertainty, every mode and corner | -0.5 ps at 1 endpoint (FF, both modes), -3.7 ps at 8 before the ECO | runs/grid_clock_eco.rst |
-| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations, 146 DRC markers in 2 grid rules (92 of 459 windows) | runs/route_signoff.rst |
-| IR drop | at most 2% a rail | VDD 3.84%, VSS 3.99% | runs/route_signoff.rst |
-| power | reported | 59.18 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
-| clock slew | 60 ps at clock pins (sign-off) | 278 of 8,257 clock pins over, worst 320 ps (TT) | runs/route_signoff.rst |
-| SRAM clock lead | 40 to 60 ps | 13.3 to 95.9 ps, 4 of 12 within | runs/route_signoff.rst |
-| clk_mem columns | balanced within 10 ps | 5.0 ps (slow), 2.7 ps (fast) | runs/route_signoff.rst |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup -9.0 ps at 1 endpoint (func SS, an input path), +6.5 ps in the flow | runs/route_eco.rst |
+| memory clock | 1,000 ps | clk_mem setup +149.0 ps (func SS) | runs/worst_paths.txt |
+| fabric clock | 2,500 ps | clk_ahb setup +716.6 ps (func SS) | runs/worst_paths.txt |
+| hold | 8 ps uncertainty, every mode and corner | +3.9 ps (FF, both modes) | runs/route_eco.rst |
+| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations, 0 DRC markers (92 of 459 windows) | runs/route_eco.rst |
+| IR drop | at most 2% a rail | VDD 1.66%, VSS 1.85% | runs/route_eco.rst |
+| power | reported | 59.26 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
+| clock slew | 60 ps at clock pins (sign-off) | 276 of 8,257 clock pins over, worst 164.4 ps (TT) | runs/route_eco.rst |
+| SRAM clock lead | 40 to 60 ps | 42.3 to 148.7 ps, 5 of 12 within | runs/route_eco.rst |
+| clk_mem columns | balanced within 10 ps | 15.2 ps (slow), 14.9 ps (fast) | runs/route_eco.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
 | latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
-| placed instances | about 50,000 | 42,412 cells without fill, decap and taps (49,506 with the 7,094 taps) and 12 SRAMs | runs/route_signoff.rst |
-| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/route_signoff.rst |
-| SLVT share | at most 28% of cells | 5.6% | runs/route_signoff.rst |
-| scan | eight chains flushed on the final netlist | all eight pass | runs/route_signoff.rst |
+| placed instances | about 50,000 | 43,609 cells without fill, decap and taps (50,703 with the 7,094 taps) and 12 SRAMs | runs/route_eco.rst |
+| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/route_eco.rst |
+| SLVT share | at most 28% of cells | 5.5% | runs/route_eco.rst |
+| scan | eight chains flushed on the final netlist | all eight pass | runs/route_eco.rst |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
-| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | missed on M2 (R +55.6%, C +9.7%), M3, M4 (R) and M7 (C -15.3%); the set-up now takes OpenRCX's figures | runs/grid_clock_eco.rst |
-| stage margins | 20 ps at the 200 worst endpoints | not measured | |
+| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | met: R within 0.1%, C within 2.9% at both corners | runs/route_eco.rst |
+| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 833.8, 118.9 and 88.6 ps | runs/route_eco.rst |
 
 What stays open is listed in `signoff/pending`. `make signoff` has not yet been run from a
-clean checkout in one go.
+clean checkout to the end.
 
 ## Building and testing
 
@@ -81,7 +84,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
-| `make eco` | the routed-database ECO (threshold-voltage swaps) on the database saved after detailed routing, then fill |
+| `make eco` | the routed-database ECOs on the database saved after detailed routing (added and resized cells with a new route, then threshold-voltage swaps), then fill |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
 | `make stage-margins` | each stage's worst setup endpoints, less its margin, against the extracted final slack |
 
