@@ -294,3 +294,34 @@ Not run or not checked
   the SRAM gate choice after global routing) have not been through a full run.
 - Why the OpenRCX layer RC led to 7,990 hold buffers and a failed legalisation at global
   route was not found.
+
+Constraints read again, and the sign-off of record
+==================================================
+
+The swap ECO of 5f8364b was then run on the database of round 2, extraction included, and
+the result was filled and reported again with the flow's ``route`` and ``finish`` targets:
+
+::
+
+    Summary 5_2_route_pre_eco: slow clk_pix  setup WNS -12.958 TNS -13.0 failing 1  hold WNS 14.973
+    ECO: setup round 1, 1 paths under 3.0 ps, 1 cells swapped
+    Summary 5_2_route_eco: slow clk_pix  setup WNS 3.909 TNS 0.0 failing 0  hold WNS 14.973
+
+``signoff run --record`` on it gave:
+
+::
+
+    SIGNOFF FAIL discovery_scl (not signed off): 23 passed; failed: ir, drc, slack; open: clocks, electrical
+    slack fail pending/* nothing fails under the pending row discovery_scl:slack: remove the row
+    ir fail pending/* nothing fails under the pending row discovery_scl:ir: remove the row
+    drc fail pending/* nothing fails under the pending row discovery_scl:drc: remove the row
+    figures: setup_slack_ns 0.006536, hold_slack_ns 0.003892, ir_drop_pct 1.845, drc_violations 0
+
+Setup is +6.5 (``u_window.inter_write_word[9]`` to ``u_window.band[0].data_b[12]``,
+func SS) and hold +3.9 (func and shift FF), with no failing endpoint in any mode or corner.
+The slack, ir and drc rows of the committed pending list no longer matched a failure and are
+removed. Slew at 4 pins, clock slew at 276 clock pins and port skew at 2 registers stay open,
+as in the run before. The project checks on this database gave the same results as on the
+one before, except the stage margins of cts and grt (105.7 and 88.1). This is the database
+of record: ``runs/signoff.csv``, ``runs/worst_paths.txt`` and ``runs/layout.png`` come from
+it.

@@ -169,3 +169,13 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 (92 of 459 windows); IR 1.66% / 1.85%
      - 43,597 placed cells, 50,703 instances
      - *New grid routed, and the routed ECO*
+   * - Constraints read again in the swap ECO, database of record
+     - 6c9ce94 (to global route), 29b6e66 (routed ECO), 5f8364b (swap ECO)
+     - GDS, ``signoff run --record`` (SIGNOFF FAIL on stale slack, ir and drc rows)
+     - +6.5
+     - 0
+     - +3.9 fast
+     - 0
+     - 0 (92 of 459 windows); IR 1.66% / 1.85%
+     - 43,597 placed cells, 50,703 instances
+     - *New grid routed, and the routed ECO*

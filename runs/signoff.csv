@@ -13,7 +13,7 @@ discovery_scl,hold_slack_ns,0.003892
 discovery_scl,max_delays_ns,10.9259
 discovery_scl,period_ns,0.9259
 discovery_scl,power_mw,59.2636
-discovery_scl,setup_slack_ns,-0.008959
+discovery_scl,setup_slack_ns,0.006536
 discovery_scl,synth_cells,32713
 discovery_scl,timed_endpoints,37616
 discovery_scl,wire_length_um,608960

@@ -18,27 +18,28 @@ the design review in `doc/design_review.rst`.
 
 Not signed off. The block is routed on its final supply grid: attempt D's global-route
 database (flow of commit 6c9ce94) was routed, taken through two rounds of the routed ECO
-(`flow/eco_route.tcl`, the second at commit 29b6e66) and the threshold-voltage ECO, and
-filled. The whole `signoff` run on it gave SIGNOFF FAIL: 23 checks pass, IR drop and DRC
-now pass and fail only on their old pending rows, and slack (setup -9.0 ps at one input
-path), clocks and electrical are open. The RTL is frozen at commit 549e25b with the outline
-below. Figures are from that sign-off run, recorded in `runs/route_eco.rst` and
-`runs/signoff.csv`, unless the run column names another record.
+(`flow/eco_route.tcl`, the second at commit 29b6e66) and the threshold-voltage ECO with the
+constraints read again on the routed tree (5f8364b), and filled. The whole `signoff` run on
+it gave SIGNOFF FAIL: setup and hold are met in every mode and corner, IR drop and DRC
+pass, and clocks (clock slew, port skew) and electrical (slew at 4 pins) are open. The
+slack, ir and drc checks failed only on pending rows of the committed tree that no longer
+matched a failure, and those rows are removed. The RTL is frozen at commit 549e25b with the outline below. Figures are from that
+sign-off run, recorded in `runs/route_eco.rst`, `runs/signoff.csv` and
+`runs/worst_paths.txt`, unless the run column names another record.
 
 The flow at the head of main differs from the one that made this database. Placement and
 the clock tree took the platform's layer RC there, and head takes OpenRCX's. Head also
 repairs hold again after legalisation at global route, chooses the SRAM clock gates again
-after global routing, moves distant clock leaf buffers to their registers, and reads the
-constraints again in both ECOs. The one run of head's layer RC, from a clean checkout,
-reached global route with setup -2,073 ps and was not routed, and the clock changes have not
-been through a full run.
+after global routing, and moves distant clock leaf buffers to their registers. The one run
+of head's layer RC, from a clean checkout, reached global route with setup -2,073 ps and was
+not routed, and the clock changes have not been through a full run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup -9.0 ps at 1 endpoint (func SS, an input path), +6.5 ps in the flow | runs/route_eco.rst |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +6.5 ps, TNS 0 (func SS) | runs/worst_paths.txt |
 | memory clock | 1,000 ps | clk_mem setup +149.0 ps (func SS) | runs/worst_paths.txt |
 | fabric clock | 2,500 ps | clk_ahb setup +716.6 ps (func SS) | runs/worst_paths.txt |
-| hold | 8 ps uncertainty, every mode and corner | +3.9 ps (FF, both modes) | runs/route_eco.rst |
+| hold | 8 ps uncertainty, every mode and corner | +3.9 ps (FF, both modes) | runs/worst_paths.txt |
 | routing | no overflow, no DRC | 0 overflow at global route, 0 router violations, 0 DRC markers (92 of 459 windows) | runs/route_eco.rst |
 | IR drop | at most 2% a rail | VDD 1.66%, VSS 1.85% | runs/route_eco.rst |
 | power | reported | 59.26 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
@@ -54,7 +55,7 @@ been through a full run.
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
 | flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | met: R within 0.1%, C within 2.9% at both corners | runs/route_eco.rst |
-| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 833.8, 118.9 and 88.6 ps | runs/route_eco.rst |
+| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 833.8, 105.7 and 88.1 ps | runs/route_eco.rst |
 
 What stays open is listed in `signoff/pending`. `make signoff` has not yet been run from a
 clean checkout to the end.
