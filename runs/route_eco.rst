@@ -194,8 +194,8 @@ Round 1's session had not barred the kit's unwanted cells, which every flow stag
 
 Round 2 bars them (29b6e66) and resized that buffer.
 
-Sign-off of the final database
-==============================
+Sign-off after the routed ECO
+=============================
 
 After round 2, the extraction, the swap ECO (no swap needed: setup +6.5 slow, hold +3.9
 fast in the flow), fill and the final report, ``signoff run --record`` gave:
