@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 Each row is a run that decided something. Slack is the worst setup and hold slack of
 clk_pix at the slow corner unless noted, in ps. Area is the synthesised standard-cell
