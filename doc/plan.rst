@@ -1110,6 +1110,24 @@ from the cluster it keeps, such as one placed across an SRAM from its pin channe
 moved to that cluster. Leaves that drive clock gates are left alone, because a copy there
 moves the whole gated branch.
 
+Port registers
+--------------
+
+The port budgets count from the mean clock arrival of all the clock's registers, and
+sign-off holds every register on a port path within 5% of the period of that mean
+(46.3 ps for clk_pix). A gated branch can fall outside it. On the routed database of the
+first clean-flow attempt that reached sign-off, the 120 registers behind band 0's
+``capture_b`` gate came 75 ps after the mean, and two of them are scan chain ends at
+``scan_in`` and ``scan_out``.
+
+The routed ECO therefore measures every clk_pix port register on the extraction. A
+register more than 40 ps from the mean moves to a leaf within 30 um whose registers lie
+within 40 ps of it. Where no leaf serves, the register's gate is hung on the clk_pix tree
+net that brings its branch 25 ps from the mean, on the side it came from, provided the
+branch has at most 200 registers. The capture registers take their data from the SRAM
+with about 330 ps of setup slack at the slow corner, so an earlier clock costs nothing
+there, and the ECO's hold repair then treats the paths that leave the branch.
+
 Bus clock
 ---------
 

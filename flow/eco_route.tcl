@@ -44,10 +44,19 @@ foreach net [$block getNets] {
     dict set before_pins [$net getName] [eco_net_pins $net]
 }
 
-# Repair slew, then setup, then hold, inside an incremental route
+# Route every change below incrementally
+global_route -start_incremental
+
+# Bring the clk_pix port registers near the clock's mean arrival
+# The measures here read the extraction, which lacks the moved pins, and sign-off judges them.
+source $::env(SCL_FLOW)/sram_clock.tcl
+source $::env(SCL_FLOW)/port_clock.tcl
+port_clock_attach clk_pix 40.0 30.0 200 {{} {}}
+timing_summary 5_2_route_eco_port
+
+# Repair slew, then setup, then hold
 # Slew is repaired to 10% inside its limit, since the nets that the ECO routes again are the only
 # ones whose parasitics are estimated.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose

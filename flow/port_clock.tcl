@@ -1,0 +1,249 @@
+# Port register clock placement
+
+# Load the clock arrival procedures that the constraints also use
+source /opt/signoff/sdc.tcl
+
+# Return a clock's arrival at a pin in ps at the slow corner, midway between early and late
+proc port_clock_arrival {pin clock} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock slow]} { return "" }
+    return [expr {[dict get $arrivals $clock slow] * 1e12}]
+}
+
+# List the clock pins of the registers that an input port reaches or that reach an output port
+# The test controls are left out, since the functional mode holds them.
+proc port_clock_registers {} {
+    set found {}
+    set clocks {scan_en test_mode}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+    }
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in $clocks} continue
+        foreach pin [get_fanout -from $port -flat -endpoints_only] {
+            if {[$pin is_top_level_port]} continue
+            set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+            if {[llength $clock_pin]} { dict set found [get_full_name $clock_pin] $clock_pin }
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        if {[$pin is_top_level_port] || [$pin port_name] ne "CLK"} continue
+        dict set found [get_full_name $pin] $pin
+    }
+
+    # Leave out the clock gates
+    dict for {name pin} $found {
+        if {[string match ICG* [get_name [get_lib_cells -of_objects [$pin instance]]]]} { dict unset found $name }
+    }
+    return $found
+}
+
+# Return the clock gate above a tree net, or an empty string
+proc port_clock_gate {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# List the register leaves of the tree, each with its gate, mean register arrival and sinks
+proc port_clock_leaves {clock} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set sinks {}
+        set total 0.0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [string match ICG* [$master getName]] || [$iterm getMTerm] eq "NULL"} { set leaf 0; break }
+            set arrival [port_clock_arrival [get_pins [[$iterm getInst] getName]/CLK] $clock]
+            if {$arrival eq ""} { set leaf 0; break }
+            set total [expr {$total + $arrival}]
+            lappend sinks [$iterm getInst]
+        }
+        if {!$leaf || ![llength $sinks]} continue
+        lappend leaves [list $net [port_clock_gate $net] [expr {$total / [llength $sinks]}] $sinks]
+    }
+    return $leaves
+}
+
+# Move the port registers that lie too far from the clock's mean arrival to a nearby leaf
+# The budgets at the ports count from the mean arrival of the clock's registers, and sign-off
+# holds each port register within 5% of the period of it. A register moves only to a leaf behind
+# the same clock gate, within the reach of one of its registers, whose registers lie within the
+# limit. Where no leaf serves, the whole gated branch moves, if it is no larger than gate_size
+# registers. The update script runs around every change.
+proc port_clock_attach {clock limit reach gate_size update} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    sta::worst_slack_cmd max
+    set mean [expr {[dict get [lindex [::clock_arrival::measure $clock] 2] slow] * 1e12}]
+    puts [format "Port clock: %s mean register arrival %.1f ps" $clock $mean]
+    set leaves {}
+    set moved 0
+    dict for {name pin} [port_clock_registers] {
+        set arrival [port_clock_arrival $pin $clock]
+        if {$arrival eq "" || abs($arrival - $mean) <= $limit} continue
+        if {![llength $leaves]} { set leaves [port_clock_leaves $clock] }
+        set register [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$register findITerm CLK]
+        set current [$iterm getNet]
+        set gate [port_clock_gate $current]
+        lassign [$register getLocation] x y
+
+        # Choose the leaf whose registers come nearest the mean, within the reach
+        set best ""
+        set best_cost [expr {abs($arrival - $mean)}]
+        foreach leaf $leaves {
+            lassign $leaf net leaf_gate leaf_arrival sinks
+            if {$net eq $current || $leaf_gate ne $gate} continue
+            set distance 1e30
+            foreach sink $sinks {
+                lassign [$sink getLocation] sx sy
+                set distance [expr {min($distance, (abs($sx - $x) + abs($sy - $y)) / double($micron))}]
+            }
+            if {$distance > $reach || abs($leaf_arrival - $mean) > $limit} continue
+            set cost [expr {abs($leaf_arrival - $mean) + 0.2 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $net
+            }
+        }
+        if {$best ne ""} {
+            uplevel #0 [lindex $update 0]
+            $iterm disconnect
+            $iterm connect $best
+            uplevel #0 [lindex $update 1]
+            sta::worst_slack_cmd max
+            incr moved
+            set now [port_clock_arrival $pin $clock]
+            puts [format "Port clock: %s at %.1f ps moved from %s to %s, now %.1f ps" \
+                $name $arrival [$current getName] [$best getName] $now]
+            set arrival $now
+        }
+
+        # Note the gate of a register that no leaf brings near enough
+        if {abs($arrival - $mean) > $limit && $gate ne ""} { dict lappend late $gate [list $name $arrival] }
+    }
+    puts "Port clock: $moved registers moved"
+
+    # Move the gate of each branch that still lies too far off
+    # The branch is aimed 15 ps inside the limit on its own side, so that the registers that it
+    # times against move no more than they must.
+    if {[info exists late]} {
+        dict for {gate names} $late {
+            set registers [llength [port_clock_gate_registers [$block findInst $gate]]]
+            puts "Port clock: gate $gate carries [llength $names] port registers off the mean, of $registers"
+            if {$registers > $gate_size} {
+                puts "Port clock: gate $gate left, since it carries over $gate_size registers"
+                continue
+            }
+            set target [expr {$mean + ($limit - 15.0) * ([lindex $names 0 1] > $mean ? 1 : -1)}]
+            port_clock_gate_attach [$block findInst $gate] $target $reach $update
+        }
+    }
+}
+
+# Return the registers behind a clock gate, through buffers
+proc port_clock_gate_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend registers [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $registers
+}
+
+# Return the mean clk_pix arrival at a list of pins in ps
+proc port_clock_mean {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [port_clock_arrival $pin clk_pix]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Hang a clock gate on the clk_pix tree net that brings its registers nearest a target arrival
+# The prediction and the passes follow the SRAM gates' choice, and the best net measured is kept.
+# Such a branch came 75 ps after the mean, and its registers have 330 ps of setup slack from the
+# SRAM, so an earlier clock costs no setup there.
+proc port_clock_gate_attach {gate target reach update} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set pin [$gate findITerm CLK]
+    set gate_pin [get_pins [$gate getName]/CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    set registers [port_clock_gate_registers $gate]
+    set tree [sram_clock_tree_nets]
+    sta::worst_slack_cmd max
+    set kept [$pin getNet]
+    set kept_error [expr {abs([port_clock_mean $registers] - $target)}]
+    set start $kept_error
+    set rate 0.3
+    foreach pass {1 2 3} {
+        set gate_arrival [port_clock_arrival $gate_pin clk_pix]
+        set offset [expr {[port_clock_mean $registers] - $gate_arrival}]
+        set best ""
+        set best_cost 1e30
+        foreach item $tree {
+            lassign $item net arrival x y driver
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
+            if {$distance > $reach} continue
+            set arrival [port_clock_arrival [get_pins $driver/Y] clk_pix]
+            set predicted [expr {$arrival + $rate * $distance + $offset}]
+            set cost [expr {abs($predicted - $target) + 0.1 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $item
+            }
+        }
+        if {$best eq ""} break
+        lassign $best net arrival x y driver
+        if {[$pin getNet] ne $net} {
+            uplevel #0 [lindex $update 0]
+            $pin disconnect
+            $pin connect $net
+            uplevel #0 [lindex $update 1]
+        }
+        sta::worst_slack_cmd max
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
+        if {$distance > 5.0} {
+            set rate [expr {max(0.0, [port_clock_arrival $gate_pin clk_pix] - [port_clock_arrival [get_pins $driver/Y] clk_pix]) / $distance}]
+        }
+        set error [expr {abs([port_clock_mean $registers] - $target)}]
+        if {$error < $kept_error} {
+            set kept $net
+            set kept_error $error
+        }
+    }
+
+    # Go back to the best net measured
+    if {[$pin getNet] ne $kept} {
+        uplevel #0 [lindex $update 0]
+        $pin disconnect
+        $pin connect $kept
+        uplevel #0 [lindex $update 1]
+        sta::worst_slack_cmd max
+    }
+    puts [format "Port clock: gate %s on %s, its %d registers %.1f ps off the target, before %.1f ps" \
+        [$gate getName] [$kept getName] [llength $registers] [expr {[port_clock_mean $registers] - $target}] $start]
+}
