@@ -35,7 +35,6 @@ proc clock_leaf_split {reach} {
     set limit [expr {round($reach * $micron)}]
     set split 0
     set moved 0
-    set relocated 0
     foreach net [$block getNets] {
         if {![string match clknet_* [$net getName]]} continue
         set driver NULL
@@ -49,14 +48,13 @@ proc clock_leaf_split {reach} {
             lassign [$inst getLocation] x y
             lappend sinks [list $iterm $x $y]
         }
-        if {!$leaf || $driver eq "NULL"} continue
+        if {!$leaf || $driver eq "NULL" || [llength $sinks] < 2} continue
         set buffer [$driver getInst]
         if {![string match BUF* [[$buffer getMaster] getName]]} continue
         set clusters [clock_leaf_clusters $sinks $limit]
+        if {[llength $clusters] < 2} continue
 
-        # Keep the cluster nearest the buffer on it, and bring a distant buffer to that cluster
-        # The tree builder placed some leaf buffers of gated branches 40 to 100 um from their
-        # registers, across an SRAM from a pin channel, and their leaves routed 170 to 190 um long.
+        # Keep the cluster nearest the buffer on it
         lassign [$buffer getLocation] bx by
         set keep 0
         set best {}
@@ -65,13 +63,6 @@ proc clock_leaf_split {reach} {
             set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
             if {$best eq "" || $distance < $best} { set best $distance; set keep $index }
         }
-        if {$best > $limit} {
-            lassign [lindex $clusters $keep] cx cy
-            $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
-            $buffer setPlacementStatus PLACED
-            incr relocated
-        }
-        if {[llength $clusters] < 2} continue
 
         set input NULL
         foreach iterm [$buffer getITerms] {
@@ -102,5 +93,4 @@ proc clock_leaf_split {reach} {
         incr split $count
     }
     puts "Clock leaves: $split copies of leaf buffers take $moved sinks more than $reach um from their leaf"
-    puts "Clock leaves: $relocated leaf buffers more than $reach um from their registers are moved to them"
 }

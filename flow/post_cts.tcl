@@ -28,10 +28,12 @@ estimate_parasitics -placement
 
 # Hang the SRAM clock gates on the tree
 # Each gate goes on the clk_pix tree net that clocks its SRAM closest to 50 ps ahead of the mean
-# arrival at the registers that drive the SRAM, among the nets driven within 60 um of the gate,
-# with a penalty for the wire to a distant net.
+# arrival at the registers that drive the SRAM, with a penalty for the wire to a distant net.
+# Every tree net on the die is a candidate. With only the nets driven within 60 um, two gates at
+# the die's north edge found nothing but register leaves there, and their SRAMs came 197 ps after
+# the registers.
 source $::env(SCL_FLOW)/sram_clock.tcl
-sram_clock_attach 50.0 60.0 2 {{} {estimate_parasitics -placement}}
+sram_clock_attach 50.0 500.0 2 {{} {estimate_parasitics -placement}}
 estimate_parasitics -placement
 sram_clock_report
 

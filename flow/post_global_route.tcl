@@ -14,7 +14,7 @@ timing_summary 5_1_grt_routed
 # placement estimate and the SRAMs' about 10 ps later, because the leaf nets run on M2 and M3
 # through many vias, and the leads grew from 34-67 ps to 36-148 ps. Every change is routed before
 # its arrival is measured.
-sram_clock_attach 50.0 60.0 2 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+sram_clock_attach 50.0 500.0 2 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
 
 # Estimate from placement once before the global-route estimate
 # Without it, the repair after a connection changed between incremental routes stopped with
