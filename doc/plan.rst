@@ -1090,9 +1090,10 @@ lead is closest to 50 ps. The prediction adds the net driver's arrival, the wire
 gate at a rate per micron, and the gate's own delay. Each of three passes measures the
 rate and the delay on the net chosen before, with the parasitics estimated again after
 every change, and a second sweep over the twelve gates takes in the load that the others
-added. Only nets driven within 60 um of the gate are taken while any exists, because a
-long wire to the gate's clock pin breaks the clock slew limit, and the gate stays on the
-best net that a pass measured.
+added. Every tree net on the die is a candidate, and the gate stays on the best net that
+a pass measured. Limiting the choice to nets driven within 60 um of the gate, against the
+clock slew of a long wire to its clock pin, left the two gates at the north edge with only
+register leaves to choose from, and their SRAMs came 197 ps after their registers.
 
 The leads drift once the clock wires are routed, because the registers' leaves run on M2
 and M3 through many vias and gain about 90 ps, while the short SRAM branches gain about
@@ -1105,10 +1106,10 @@ The tree builder clusters sinks inside the regions of its H-tree. A gated branch
 registers lie in several pin channels then got leaves whose sinks were up to 117 um
 apart, which routed with clock slew of up to 320 ps. After the tree, every register more
 than 25 um from its cluster is moved to a copy of the leaf buffer, which hangs on the
-same parent net and so stays at the leaf's level. A leaf buffer that lies more than 25 um
-from the cluster it keeps, such as one placed across an SRAM from its pin channel, is
-moved to that cluster. Leaves that drive clock gates are left alone, because a copy there
-moves the whole gated branch.
+same parent net and so stays at the leaf's level. Leaves that drive clock gates are left
+alone, because a copy there moves the whole gated branch. Some leaf buffers still lie 40 to
+100 um from their registers, across an SRAM from a pin channel, and those leaves are the
+ones that break the clock slew limit.
 
 Port registers
 --------------
