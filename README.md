@@ -29,10 +29,12 @@ sign-off run, recorded in `runs/route_eco.rst`, `runs/signoff.csv` and
 
 The flow at the head of main differs from the one that made this database. Placement and
 the clock tree took the platform's layer RC there, and head takes OpenRCX's. Head also
-repairs hold again after legalisation at global route, chooses the SRAM clock gates again
-after global routing, and moves distant clock leaf buffers to their registers. The one run
-of head's layer RC, from a clean checkout, reached global route with setup -2,073 ps and was
-not routed, and the clock changes have not been through a full run.
+places each SRAM clock gate beside its SRAM before the tree, chooses the SRAM clock gates
+again after global routing, repairs hold again after legalisation at global route, and
+brings clk_pix port registers near the clock's mean arrival in the routed ECO. A
+`make signoff` of head from a clean checkout reached the end of global routing with 0
+overflow, clk_pix setup -31.0 ps (2 endpoints) and hold +10.2 ps (slow) and +9.3 ps (fast),
+and was in detailed routing when this was written (`runs/clean_flow.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
