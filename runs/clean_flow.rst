@@ -101,3 +101,55 @@ DPL-0036). With placement parasitics before and after, the move shifted 131 regi
 their old wires, so it would not see those shifts, and the swap ECO after it can only change
 threshold flavours. The move was therefore left out of the ECO, and belongs after global
 routing, where the repair sees it.
+
+Global routing
+==============
+
+The second start reached the end of global routing in 1 h 19 min, with 0 overflow. Once the
+clock wires were routed, the registers' clock came 60 to 75 ps later than with the placement
+estimate, and two SRAMs 150 and 183 ps later, since their gates hung on tree nets far from
+the gate. The gate choice after global routing brought ten of the twelve leads inside 40 to
+72 ps, but the later choices moved the registers of line0_band1 and line2_band1, which ended
+at -39.5 and 27.9 ps.
+
+::
+
+    Summary 5_1_grt_routed: slow clk_pix  setup WNS -202.663 TNS -3126.5 failing 48  hold WNS -155.496 TNS -6134.3 failing 245
+    Summary 5_1_grt_attached: slow clk_pix  setup WNS -180.292 TNS -2765.8 failing 48  hold WNS -155.496 TNS -2078.4 failing 120
+    [INFO RSZ-0038] Inserted 1688 buffers in 891 nets.
+    [INFO RSZ-0032] Inserted 1119 hold buffers.
+    [INFO DPL-0034] Detailed placement failed on the following 41 instances:
+    Hold after legalisation: -10.3 ps
+    [INFO RSZ-0032] Inserted 19 hold buffers.
+    Summary 5_1_grt: slow clk_pix  setup WNS -30.991 TNS -55.9 failing 2  hold WNS 10.244
+    Summary 5_1_grt: fast clk_pix  setup WNS 254.459  hold WNS 9.326
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the end of global routing
+     - Attempt D
+     - Clean run of 6e2b890
+     - Second start
+   * - clk_pix setup (slow)
+     - +6.2
+     - -2,073.3
+     - -31.0 (2 endpoints)
+   * - clk_pix hold (slow / fast)
+     - +8.6 / -11.1
+     - -71.2 / -117.7
+     - +10.2 / +9.3
+   * - hold buffers in all
+     - 4,957
+     - 7,990
+     - 4,738
+   * - instances
+     - 50,595
+     - 53,421
+     - 50,166
+
+The run of 6e2b890 (previous round) had SRAM leads of 12.7 to 176.8 ps after routing and
+no gate choice after it, and the hold repair on the SRAM read paths then took 4,800 buffers.
+The platform's layer RC, in the clone beside it, gave clk_pix setup -308.0 ps (TNS
+-12,615.8) once the clock wires were routed, against -202.7 ps (TNS -3,126.5) with the
+OpenRCX layer RC, so that clone was stopped and the OpenRCX layer RC stays.
