@@ -149,7 +149,8 @@ at -39.5 and 27.9 ps.
      - 50,166
 
 The run of 6e2b890 (previous round) had SRAM leads of 12.7 to 176.8 ps after routing and
-no gate choice after it, and the hold repair on the SRAM read paths then took 4,800 buffers.
+no gate choice after it, and its hold repair at global route took about 4,800 buffers. Its
+cause was not traced further than that.
 The platform's layer RC, in the clone beside it, gave clk_pix setup -308.0 ps (TNS
 -12,615.8) once the clock wires were routed, against -202.7 ps (TNS -3,126.5) with the
 OpenRCX layer RC, so that clone was stopped and the OpenRCX layer RC stays.
