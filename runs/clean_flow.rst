@@ -154,3 +154,30 @@ cause was not traced further than that.
 The platform's layer RC, in the clone beside it, gave clk_pix setup -308.0 ps (TNS
 -12,615.8) once the clock wires were routed, against -202.7 ps (TNS -3,126.5) with the
 OpenRCX layer RC, so that clone was stopped and the OpenRCX layer RC stays.
+
+Detailed route and the routed ECO
+=================================
+
+Detailed routing took 1 h 23 min at 12 threads, with a peak of 25.7 GB, and ended with 0
+violations. On its extraction the routed ECO began at clk_pix setup -91.7 ps (6 endpoints,
+TNS -251.2, all ``skid_main`` input registers), hold +21.7 ps (slow) and +2.3 ps (fast).
+The port register step then moved three registers to other leaves and hung band 0's
+``capture_b`` gate on ``delaynet_8_clk_pix``:
+
+::
+
+    Port clock: clk_pix mean register arrival 351.6 ps
+    Port clock: u_window.skid_main_valid$_SDFF_PP0_/CLK at 402.4 ps moved from clknet_leaf_1_clk_pix_regs to clknet_leaf_22_clk_pix_regs, now 365.4 ps
+    Port clock: gate u_window.band\[0\].u_capture_b_gate.u_icg on delaynet_8_clk_pix, its 120 registers -3.1 ps off the target, before 73.6 ps
+    Summary 5_2_route_eco_port: fast clk_pix  setup WNS 251.354  hold WNS -57.458 TNS -2515.8 failing 105
+    [INFO RSZ-0038] Inserted 53 buffers in 59 nets.
+    [INFO RSZ-0051] Resized 15 instances: 0 up, 0 up match, 0 down, 15 VT
+    [INFO RSZ-0032] Inserted 362 hold buffers.
+    ECO: 784 nets to route again
+    [ERROR DRT-1231] Pin u_window.history1\[34\]$_DFF_P_/SE does not have access point
+
+The detailed route of the ECO stopped 16 minutes in, on a pin that the ECO had not touched.
+The ECO now also takes the wires off the nets of every cell within a micron of a new, moved
+or resized cell (7091aa6), and ``make signoff`` was started again in the same folder at that
+commit. Every stage up to detailed routing was up to date, so the second invocation began at
+the ECO's extraction.
