@@ -62,15 +62,22 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 # Legalise the new and resized cells around the others
-# Unchanged cells are locked, so that the legaliser moves only what repair added or resized.
+# Unchanged cells are locked, so that the legaliser moves only what repair added or resized. The
+# others keep a site clear on each side, because a new cell abutting an unchanged register left
+# its SE pin without an access point (DRT-1231), even with the register's nets routed again.
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} continue
+    if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} {
+        lappend padded $name
+        continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 legalise_repairs
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
