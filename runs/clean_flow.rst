@@ -181,3 +181,31 @@ The ECO now also takes the wires off the nets of every cell within a micron of a
 or resized cell (7091aa6), and ``make signoff`` was started again in the same folder at that
 commit. Every stage up to detailed routing was up to date, so the second invocation began at
 the ECO's extraction.
+
+The ECO started twice more at the extraction. With the neighbours' nets taken off too
+(4,187 nets in all) it stopped with the same error on the same pin after 16 minutes, and
+with the new and resized cells padded by a site on each side (e4063da, 4,113 nets) it
+stopped a third time, again on ``u_window.history1[34]/SE``. That pin is on ``net8941``, a
+52-pin scan enable net. The ECO's slew repair inserted 53 buffers in 59 nets, and whether
+this net was one of them was not checked, so the cause of the lost access point is open.
+The third attempt was stopped at that point, at 12:35, to leave time for a sign-off run in
+this round.
+
+Threshold-voltage ECO alone
+===========================
+
+A copy of the run's folder was taken from the routed database before the ECO, and only the
+swap ECO, fill and the final stage were run on it (``flow/eco_stage.tcl`` on
+``5_2_route_pre_eco.odb`` with its own extraction, then the flow's ``route`` and ``finish``
+targets). The swap ECO sped up 17 cells and left setup 9.9 ps short at two endpoints:
+
+::
+
+    Summary 5_2_route_pre_eco: slow clk_pix  setup WNS -91.669 TNS -251.2 failing 6  hold WNS 21.742
+    Summary 5_2_route_pre_eco: fast clk_pix  setup WNS 251.354  hold WNS 2.332
+    ECO: 0 cells slowed for hold, 17 sped up for setup
+    Summary 5_2_route_eco: slow clk_pix  setup WNS -9.854 TNS -18.1 failing 2  hold WNS 21.742
+    Summary 5_2_route_eco: fast clk_pix  setup WNS 251.354  hold WNS 2.332
+
+This database has no routed ECO, so neither the port register step nor the slew and hold
+repair on the routed database is in it. ``make signoff-run`` was then run on it.
