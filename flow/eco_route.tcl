@@ -62,33 +62,24 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 # Legalise the new and resized cells around the others
-# Unchanged cells are locked, so that the legaliser moves only what repair added or resized. The
-# others keep a site clear on each side, because a new cell abutting an unchanged register left
-# its SE pin without an access point (DRT-1231), even with the register's nets routed again.
+# Unchanged cells are locked, so that the legaliser moves only what repair added or resized.
 set locked {}
-set padded {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} {
-        lappend padded $name
-        continue
-    }
+    if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 legalise_repairs
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Take the wires off every net whose pins changed or whose cells moved or were resized
 set changed {}
-set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName] \
         && [dict get $before_place $name] eq [$inst getLocation]} continue
-    lappend changed_cells $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
@@ -101,48 +92,6 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
-
-# Take the wires off the nets of the changed cells' neighbours too
-# A new cell beside an unchanged one can leave a pin of the old one without an access point for
-# its old wire: one round stopped with DRT-1231 on the SE pin of a register that the ECO had not
-# touched. Cells within a micron, in the same or a next row, count as neighbours, and nets of more
-# than 64 pins are left, since their trees are not near the changes as a whole.
-set micron [$block getDbUnitsPerMicron]
-set bin_width [expr {2 * $micron}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin_width}]} {$x <= [$box xMax] / $bin_width} {incr x} {
-        dict lappend bins "[expr {[$box yMin] / $row_height}] $x" $inst
-    }
-}
-set neighbours 0
-foreach inst $changed_cells {
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $micron}]
-    set right [expr {[$box xMax] + $micron}]
-    for {set row [expr {[$box yMin] / $row_height - 1}]} {$row <= [$box yMax] / $row_height + 1} {incr row} {
-        for {set x [expr {$left / $bin_width}]} {$x <= $right / $bin_width} {incr x} {
-            if {![dict exists $bins "$row $x"]} continue
-            foreach other [dict get $bins "$row $x"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $left || [$other_box xMin] > $right} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
-                    if {[llength [$net getITerms]] > 64} continue
-                    dict set changed [$net getName] $net
-                    incr neighbours
-                }
-            }
-        }
-    }
-}
-puts "ECO: $neighbours nets of neighbouring cells to route again"
-
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
