@@ -32,9 +32,11 @@ the clock tree took the platform's layer RC there, and head takes OpenRCX's. Hea
 places each SRAM clock gate beside its SRAM before the tree, chooses the SRAM clock gates
 again after global routing, repairs hold again after legalisation at global route, and
 brings clk_pix port registers near the clock's mean arrival in the routed ECO. A
-`make signoff` of head from a clean checkout reached the end of global routing with 0
-overflow, clk_pix setup -31.0 ps (2 endpoints) and hold +10.2 ps (slow) and +9.3 ps (fast),
-and was in detailed routing when this was written (`runs/clean_flow.rst`).
+`make signoff` of head from a clean checkout routed with 0 overflow and 0 router
+violations, but its routed ECO stopped with DRT-1231 on a pin that the ECO had not touched
+(`u_window.history1[34]/SE`), three times, and the cause is open. A copy of that routed
+database was taken through the threshold-voltage ECO alone, fill and the final stage, and
+`signoff` was run on it; see `runs/clean_flow.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
