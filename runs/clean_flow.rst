@@ -209,3 +209,56 @@ targets). The swap ECO sped up 17 cells and left setup 9.9 ps short at two endpo
 
 This database has no routed ECO, so neither the port register step nor the slew and hold
 repair on the routed database is in it. ``make signoff-run`` was then run on it.
+
+Sign-off of the swap-only database
+----------------------------------
+
+``signoff run --record`` (6 jobs) on it, in its own folder, gave SIGNOFF FAIL: 23 checks
+passed, ir and slack failed, and clocks and electrical were open. DRC and LVS passed, with
+0 router violations and 0 opens:
+
+::
+
+    fail setup/func/SS: -0.009925 ns (at least 0), pix_data[4] to u_window.skid_main[4]$_DFF_P_/D; 2 of 18144 endpoints miss
+    slack hold/func/FF | 0.002332 ns (at least 0), u_window.band[0].data_b[26]$_DFF_P_/QN to u_window.band[0].capture_a[95]$_DFF_P_/SI
+    ir drop/VDD | 1.5303 % (at most 2), 10.7 mV at hold11387 (168.777, 79.65)
+    fail drop/VSS: 2.0584 % (at most 2), 14.4 mV at delaybuf_32_clk_pix (115.452, 164.16)
+    fail slew/func/TT: 203.71 ps (at most 60), u_window.band[0].data_a[31]$_DFF_P_/CLK; 192 of 8257 pins over
+    fail port_skew/func/SS/clk_pix: 0.10971 ns (at most 0.046295), u_window.band[2].write_enable_b$_SDFF_PP0_/CLK at 0.4614, mean 0.3516; 8 of 142 port registers over
+    fail slew/func/SS: 141 pins over; worst _49297_/A 0.386 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Database of record (attempt D, routed ECO)
+     - Clean run, swap ECO only
+   * - clk_pix setup, func SS
+     - +6.5
+     - -9.9 (2 endpoints, ``pix_data`` to ``skid_main``)
+   * - hold, FF
+     - +3.9
+     - +2.3
+   * - IR drop VDD / VSS
+     - 1.66% / 1.85%
+     - 1.53% / 2.06%
+   * - clock pins over 60 ps (TT)
+     - 276, worst 164.4
+     - 192, worst 203.7
+   * - clk_pix port registers off the mean
+     - 2 of 142, 75.6
+     - 8 of 142, 109.7
+   * - pins over the 320 ps slew limit (SS)
+     - 4
+     - 141
+   * - power
+     - 59.26 mW
+     - 59.11 mW
+   * - placed cells without fill, decap and taps
+     - 43,609
+     - 43,072
+
+No SRAM clock pin is among the clock pins over the limit now that the gates sit beside their
+SRAMs. The slew, port and setup misses are what the routed ECO repairs, and it did not run
+here. The VSS drop rose past its limit at a clock buffer at the north edge, which was not
+analysed further. The database of record therefore stays attempt D's.
