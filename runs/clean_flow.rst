@@ -258,7 +258,9 @@ passed, ir and slack failed, and clocks and electrical were open. DRC and LVS pa
      - 43,609
      - 43,072
 
-No SRAM clock pin is among the clock pins over the limit now that the gates sit beside their
-SRAMs. The slew, port and setup misses are what the routed ECO repairs, and it did not run
+The project's clock report puts the worst clk_pix slew of this database at an SRAM gate's
+own clock pin (231.9 ps at ``u_window.u_line1_band2.u_gate.u_icg/CLK``, slow corner): with
+the gate beside its SRAM, the long wire now runs from the tree net that the gate choice took
+to the gate, since that choice takes every tree net on the die. The slew, port and setup misses are what the routed ECO repairs, and it did not run
 here. The VSS drop rose past its limit at a clock buffer at the north edge, which was not
 analysed further. The database of record therefore stays attempt D's.
