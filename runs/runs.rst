@@ -179,3 +179,34 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 (92 of 459 windows); IR 1.66% / 1.85%
      - 43,597 placed cells, 50,703 instances
      - *New grid routed, and the routed ECO*
+   * - Clean checkout, leaf buffer move and SRAM gate choice within 60 um
+     - 1c2e434's parent (04ad558 with the port register step)
+     - clock tree; stopped
+     - -404.0
+     - -4,899.7
+     - -207.0 before repair, 4,763 hold buffers
+     - not routed
+     - not routed
+     - not counted
+     - *The flow from a clean checkout*
+   * - Clean checkout, SRAM gates beside their SRAMs
+     - 4062e76
+     - detailed route; the routed ECO stopped with DRT-1231 (three starts, the last two at
+       7091aa6 and e4063da)
+     - -31.0 at global route, -91.7 routed
+     - -55.9 at global route
+     - +10.2 (fast +9.3) at global route
+     - 0
+     - 0 router violations
+     - 50,166 instances at global route
+     - *The flow from a clean checkout*
+   * - The same routed database, swap ECO only
+     - 4062e76
+     - GDS, ``signoff run --record`` (SIGNOFF FAIL: slack, ir)
+     - -9.9 (2 endpoints, input path)
+     - -18.2
+     - +2.3 fast
+     - 0
+     - 0 (92 of 459 windows); IR 1.53% / 2.06%
+     - 43,072 placed cells
+     - *The flow from a clean checkout*
