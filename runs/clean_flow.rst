@@ -10,7 +10,7 @@ reached the end. Times are in ps unless stated.
 The first start, at the clock tree
 ==================================
 
-The head of main then carried the OpenRCX layer RC, the leaf buffer move in the leaf split
+The head of main then (04ad558) carried the OpenRCX layer RC, the leaf buffer move in the leaf split
 and an SRAM gate choice limited to tree nets driven within 60 um of the gate. The run was
 started from a clean clone (``make signoff``, 12 threads), beside a second clone that took
 the platform's layer RC, to judge the layer RC at global route. Both reached the clock tree
@@ -180,7 +180,8 @@ The detailed route of the ECO stopped 16 minutes in, on a pin that the ECO had n
 The ECO now also takes the wires off the nets of every cell within a micron of a new, moved
 or resized cell (7091aa6), and ``make signoff`` was started again in the same folder at that
 commit. Every stage up to detailed routing was up to date, so the second invocation began at
-the ECO's extraction.
+the ECO's extraction. A start at 1c2e434 before the second start was stopped in synthesis,
+once the SRAM gate positions were found, and is not counted.
 
 The ECO started twice more at the extraction. With the neighbours' nets taken off too
 (4,187 nets in all) it stopped with the same error on the same pin after 16 minutes, and

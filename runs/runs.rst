@@ -180,7 +180,7 @@ area; the twelve SRAMs add 16,854 um2.
      - 43,597 placed cells, 50,703 instances
      - *New grid routed, and the routed ECO*
    * - Clean checkout, leaf buffer move and SRAM gate choice within 60 um
-     - 1c2e434's parent (04ad558 with the port register step)
+     - 04ad558
      - clock tree; stopped
      - -404.0
      - -4,899.7
