@@ -189,8 +189,9 @@ with the new and resized cells padded by a site on each side (e4063da, 4,113 net
 stopped a third time, again on ``u_window.history1[34]/SE``. That pin is on ``net8941``, a
 52-pin scan enable net. The ECO's slew repair inserted 53 buffers in 59 nets, and whether
 this net was one of them was not checked, so the cause of the lost access point is open.
-The third attempt was stopped at that point, at 12:35, to leave time for a sign-off run in
-this round.
+The third attempt was stopped at that point, to leave time for a sign-off run in this
+round, and both changes were withdrawn (0e94ee7), so ``make eco`` at the head stops the same
+way until the cause is found.
 
 Threshold-voltage ECO alone
 ===========================

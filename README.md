@@ -35,8 +35,10 @@ brings clk_pix port registers near the clock's mean arrival in the routed ECO. A
 `make signoff` of head from a clean checkout routed with 0 overflow and 0 router
 violations, but its routed ECO stopped with DRT-1231 on a pin that the ECO had not touched
 (`u_window.history1[34]/SE`), three times, and the cause is open. A copy of that routed
-database was taken through the threshold-voltage ECO alone, fill and the final stage, and
-`signoff` was run on it; see `runs/clean_flow.rst`.
+database was taken through the threshold-voltage ECO alone, fill and the final stage. The
+`signoff` run on it gave SIGNOFF FAIL with clk_pix setup -9.9 ps at two input paths, hold
++2.3 ps, IR drop 1.53% (VDD) and 2.06% (VSS), and clock slew, port skew and slew open, so
+the database of record stays attempt D's (`runs/clean_flow.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
