@@ -266,3 +266,13 @@ the gate beside its SRAM, the long wire now runs from the tree net that the gate
 to the gate, since that choice takes every tree net on the die. The slew, port and setup misses are what the routed ECO repairs, and it did not run
 here. The VSS drop rose past its limit at a clock buffer at the north edge, which was not
 analysed further. The database of record therefore stays attempt D's.
+
+The flow correlation ran on this database, the first that was placed, clock-tree built and
+routed with the OpenRCX layer RC, and passed: each layer's resistance equals OpenRCX's and
+its capacitance is within 2.6% (M7, 0.1735 against 0.1781 fF/um) at both corners.
+
+::
+
+    flow_correlation: slow M2: 146910 segments, 89327 um, R 29.71 flow 29.71 OpenRCX ohm/um, C 0.1683 flow 0.1677 OpenRCX fF/um
+    flow_correlation: slow M7: 6013 segments, 46292 um, R 12.51 flow 12.51 OpenRCX ohm/um, C 0.1735 flow 0.1781 OpenRCX fF/um
+    flow_correlation: PASS, 6 layers within 5% at 2 corners

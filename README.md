@@ -60,7 +60,7 @@ the database of record stays attempt D's (`runs/clean_flow.rst`).
 | scan | eight chains flushed on the final netlist | all eight pass | runs/route_eco.rst |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
-| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | met: R within 0.1%, C within 2.9% at both corners | runs/route_eco.rst |
+| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | met on the clean run, the first placed and routed with the OpenRCX layer RC: R equal, C within 2.6% at both corners | runs/clean_flow.rst |
 | stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 833.8, 105.7 and 88.1 ps | runs/route_eco.rst |
 
 What stays open is listed in `signoff/pending`. `make signoff` has not yet been run from a
