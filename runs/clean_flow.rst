@@ -276,3 +276,28 @@ its capacitance is within 2.6% (M7, 0.1735 against 0.1781 fF/um) at both corners
     flow_correlation: slow M2: 146910 segments, 89327 um, R 29.71 flow 29.71 OpenRCX ohm/um, C 0.1683 flow 0.1677 OpenRCX fF/um
     flow_correlation: slow M7: 6013 segments, 46292 um, R 12.51 flow 12.51 OpenRCX ohm/um, C 0.1735 flow 0.1781 OpenRCX fF/um
     flow_correlation: PASS, 6 layers within 5% at 2 corners
+
+The project checks of ``make signoff-run`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the swap-only database
+   * - ``make check-final``
+     - fails on instances: 43,072 placed cells against 45,000 to 55,000; outline,
+       utilisation and SLVT share (5.5%) pass
+   * - ``make clock-report``
+     - fails (26 items): clk_pix register spread 184.0 ps; clk_mem columns 28.8 ps apart;
+       SRAM leads -6.2 to 95.4 ps, 3 of 12 within 40 to 60 ps
+   * - ``make scan-flush``
+     - passes: all eight chains flush
+   * - ``make flow-correlation``
+     - passes, as above
+   * - ``make stage-margins``
+     - fails: with zero margins, place, cts and grt need 837.7, 116.7 and 54.2 ps
+
+The SRAM leads that the gate choice set after global routing (ten of twelve within 40 to
+72 ps) did not survive detailed routing: the registers' clock and the gate wires moved again
+once routed. Only a choice on the routed database, measured on its extraction, would hold
+them, and the routed ECO does not make one.
