@@ -299,5 +299,5 @@ The project checks of ``make signoff-run`` on the same database:
 
 The SRAM leads that the gate choice set after global routing (ten of twelve within 40 to
 72 ps) did not survive detailed routing: the registers' clock and the gate wires moved again
-once routed. Only a choice on the routed database, measured on its extraction, would hold
-them, and the routed ECO does not make one.
+once routed. The routed ECO makes no gate choice of its own yet, measured on the extraction,
+and that is the next step for the leads.
