@@ -109,15 +109,21 @@ early:
 	signoff run signoff/discovery_scl.toml --early $(VIEWS)/placed.odb
 
 # Checks on the final database
+# A database, parasitics or report named on the command line replaces the final one, as the
+# bad-input tests do.
 FINAL_DB = $(RESULTS)/6_final.odb
+SCL_DB ?= $(FINAL_DB)
+SCL_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+SCL_SPEF_FAST ?= $(RESULTS)/6_final.spef
+SCL_CLOCK_REPORT ?= $(BUILD)/clock_report.txt
 
 check-final: tech
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final SCL_DB=$(FINAL_DB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final SCL_DB=$(SCL_DB)
 
 clock-report: tech
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report SCL_DB=$(FINAL_DB) \
-		SCL_SPEF_SLOW=$(RESULTS)/6_final.spef SCL_SPEF_FAST=$(RESULTS)/6_final.spef \
-		SCL_CLOCK_REPORT=$(BUILD)/clock_report.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report SCL_DB=$(SCL_DB) \
+		SCL_SPEF_SLOW=$(SCL_SPEF_SLOW) SCL_SPEF_FAST=$(SCL_SPEF_FAST) \
+		SCL_CLOCK_REPORT=$(SCL_CLOCK_REPORT)
 
 check-scripts-test: tech
 	bash tests/check_scripts_test.sh
