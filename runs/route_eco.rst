@@ -274,8 +274,14 @@ The project checks on the same database, run beside the sign-off:
    * - ``make stage-margins``
      - fails: with zero margins, place, cts and grt need 833.8, 118.9 and 88.6 to clear the
        endpoints that they list
-   * - ``make reset-xcheck``, ``make check-floorplan``, ``make worst-paths`` and the five
-       bad-input tests
+   * - ``make check-scripts-test``
+     - fails (13 passed, 14 failed). This row first said that it passed, which was wrong.
+       The recipes of check-final and clock-report gave the flow's make the final database
+       on its command line, which overrode the test's own, so ten bad-input cases ran on the
+       good database and missed their expected lines. The Makefile is corrected at the head
+       of main.
+   * - ``make reset-xcheck``, ``make check-floorplan``, ``make worst-paths`` and the other
+       four bad-input tests
      - pass
 
 The flow correlation compares the layer RC that the flow now uses with OpenRCX on this
