@@ -296,6 +296,13 @@ The project checks of ``make signoff-run`` on the same database:
      - passes, as above
    * - ``make stage-margins``
      - fails: with zero margins, place, cts and grt need 837.7, 116.7 and 54.2 ps
+   * - ``make check-scripts-test``
+     - failed in ``make signoff-run`` (13 passed, 14 failed), since the recipes overrode the
+       test's database; with the Makefile corrected (0872bab) it was run again on
+       the same database and passed, 27 of 27, each bad input failing with its expected line
+   * - ``make scan-flush-test``, ``make reset-xcheck-test``, ``make check-floorplan-test``,
+       ``make flow-checks-test``
+     - pass (7 of 7, 11 of 11 and 45 of 45 for the last three)
 
 The SRAM leads that the gate choice set after global routing (ten of twelve within 40 to
 72 ps) did not survive detailed routing: the registers' clock and the gate wires moved again
