@@ -9,6 +9,7 @@ VT_LIST = LVT RVT SLVT
 TECH = $(BUILD)/tech
 WORK = $(BUILD)/orfs
 RESULTS = $(WORK)/results/asap7/discovery_scl/base
+LOGS = $(WORK)/logs/asap7/discovery_scl/base
 VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
@@ -72,11 +73,24 @@ route: global-route
 # Each extraction runs in a session of its own, since it drops the router's patches. The first
 # ECO adds and resizes cells and routes again, and the second swaps threshold flavours only, on a
 # new extraction. It writes the routed database anew, so the flow's fill step runs again on it.
+# The detailed route of the first ECO can stop with DRT-1231 on a net that the ECO left alone.
+# It is then run again, from the same database, with that net routed from its guide.
 eco: route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract \
 		SCL_EXTRACT_DB=5_2_route_pre_eco.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
+	rm -f $(RESULTS)/5_2_route_eco_reroute.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route \
-		SCL_ECO_DB=5_2_route_pre_eco.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_pre_eco.spef SCL_ECO_OUT=5_2_route_eco_route.odb
+		SCL_ECO_DB=5_2_route_pre_eco.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_pre_eco.spef SCL_ECO_OUT=5_2_route_eco_placed.odb
+	for attempt in 1 2 3 4; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_detail_route \
+			SCL_ECO_DB=5_2_route_eco_placed.odb SCL_ECO_OUT=5_2_route_eco_route.odb && break; \
+		cp $(LOGS)/5_2_route_eco_detail_route.log $(LOGS)/5_2_route_eco_detail_route_$$attempt.log; \
+		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+			$(LOGS)/5_2_route_eco_detail_route.log > $(BUILD)/eco_reroute_pins.txt; \
+		test -s $(BUILD)/eco_reroute_pins.txt -a $$attempt -lt 4 || exit 1; \
+		echo "eco: attempt $$attempt stopped with DRT-1231, routing again with these nets from their guides:"; \
+		cat $(BUILD)/eco_reroute_pins.txt | tee -a $(RESULTS)/5_2_route_eco_reroute.txt; \
+	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
 		SCL_EXTRACT_DB=5_2_route_eco_route.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco_route.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco \

@@ -2,7 +2,7 @@
 
 # Hold buffers, slew buffers and sizing mend what threshold swaps alone cannot. Only new and
 # resized cells move. SCL_ECO_DB names the routed database in the results folder, SCL_ECO_OUT
-# the one to write.
+# the database to write for the detailed route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SCL_ECO_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -54,6 +54,12 @@ source $::env(SCL_FLOW)/port_clock.tcl
 port_clock_attach clk_pix 40.0 30.0 200 {{} {}}
 timing_summary 5_2_route_eco_port
 
+# Strengthen the SRAM clock gates and repeat far leaves at their registers
+source $::env(SCL_FLOW)/clock_eco.tcl
+sram_gate_resize ICGx4_ASAP7_75t_L
+clock_leaf_repeat 20.0 BUFx4_ASAP7_75t_L
+timing_summary 5_2_route_eco_clock
+
 # Repair slew, then setup, then hold
 # Slew is repaired to 10% inside its limit, since the nets that the ECO routes again are the only
 # ones whose parasitics are estimated.
@@ -62,12 +68,15 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 # Legalise the new and resized cells around the others
-# Unchanged cells are locked, so that the legaliser moves only what repair added or resized.
+# Unchanged cells are locked, so that the legaliser moves only what the ECO added, resized or moved.
 set locked {}
+set gate_boxes [sram_gate_boxes 2.0]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} continue
+    if {[dict get $before_place $name] ne [$inst getLocation]} continue
+    if {[sram_gate_neighbour $inst $gate_boxes]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -99,16 +108,5 @@ dict for {name net} $changed {
 puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Route the changed nets
-# The router takes up every net again from its guide, so all wires change a little, and the
-# threshold-voltage ECO that follows reads a new extraction.
-set arguments {-verbose 1}
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt {*}$arguments
-if {![design_is_routed]} { utl::error FLW 982 "The ECO left nets unrouted." }
-
+# Save the database for the detailed route, which runs in a session of its own
 orfs_write_db $::env(RESULTS_DIR)/$::env(SCL_ECO_OUT)

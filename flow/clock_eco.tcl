@@ -1,0 +1,94 @@
+# Clock repairs on the routed tree
+
+# Repeat each register leaf at its registers where its buffer stands far from them
+# The tree builder left some leaf buffers 40 to 100 um from their registers, across an SRAM
+# from the pin channel that holds them, and those leaves routed with up to 200 ps of clock slew.
+# Moving the buffer put the long wire on its parent net, which then gave 200 ps more delay at
+# global route, so the buffer stays and drives a repeater that is placed among the registers.
+# The extraction that the ECO reads has no wire for the new nets, so the next extraction and the
+# threshold-voltage ECO judge the timing.
+proc clock_leaf_repeat {reach master_name} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 987 "No buffer master $master_name." }
+    set repeated 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set driver NULL
+        set sinks {}
+        set sum_x 0.0
+        set sum_y 0.0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            set sink_master [[$iterm getInst] getMaster]
+            if {![$sink_master isSequential] || [string match ICG* [$sink_master getName]]} { set leaf 0; break }
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend sinks $iterm
+        }
+        if {!$leaf || $driver eq "NULL" || ![llength $sinks]} continue
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set centre_x [expr {$sum_x / [llength $sinks]}]
+        set centre_y [expr {$sum_y / [llength $sinks]}]
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / $micron}]
+        if {$distance <= $reach} continue
+
+        set repeater [odb::dbInst_create $block $master "[[$driver getInst] getName]_repeat"]
+        set leaf_net [odb::dbNet_create $block "[$net getName]_repeat"]
+        $leaf_net setSigType CLOCK
+        foreach iterm [$repeater getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $net }
+            if {[$iterm isOutputSignal]} { $iterm connect $leaf_net }
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        $repeater setLocation [expr {round($centre_x - [$master getWidth] / 2)}] [expr {round($centre_y)}]
+        $repeater setPlacementStatus PLACED
+        incr repeated
+        puts [format "Clock leaf: %s repeated %.1f um away at its %d registers" [$net getName] $distance [llength $sinks]]
+    }
+    puts "Clock leaf: $repeated leaves repeated at their registers"
+    return $repeated
+}
+
+# Give every SRAM clock gate the named master
+# An ICGx2 beside the SRAM gave 77 ps of clock slew at the SRAM's clock pin.
+proc sram_gate_resize {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 985 "No clock gate master $master_name." }
+    dict for {gate_name sram_name} [sram_clock_gates] {
+        [$block findInst $gate_name] swapMaster $master
+    }
+    puts "SRAM clock: gates of [dict size [sram_clock_gates]] SRAMs resized to $master_name"
+}
+
+# Return the box around each SRAM clock gate that its neighbours stand in
+# The legaliser could not widen one gate among locked neighbours, and a second attempt would
+# take it up to 80 um from its SRAM, so the cells beside each gate are left free.
+proc sram_gate_boxes {reach} {
+    set block [ord::get_db_block]
+    set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach gate_name [dict keys [sram_clock_gates]] {
+        set box [[$block findInst $gate_name] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    return $boxes
+}
+
+proc sram_gate_neighbour {inst boxes} {
+    set box [$inst getBBox]
+    foreach gate $boxes {
+        lassign $gate x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { return 1 }
+    }
+    return 0
+}
