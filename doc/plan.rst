@@ -1108,8 +1108,14 @@ apart, which routed with clock slew of up to 320 ps. After the tree, every regis
 than 25 um from its cluster is moved to a copy of the leaf buffer, which hangs on the
 same parent net and so stays at the leaf's level. Leaves that drive clock gates are left
 alone, because a copy there moves the whole gated branch. Some leaf buffers still lie 40 to
-100 um from their registers, across an SRAM from a pin channel, and those leaves are the
-ones that break the clock slew limit.
+100 um from their registers, across an SRAM from a pin channel, and those leaves break the
+clock slew limit. The routed ECO gives each register leaf whose buffer stands more than
+20 um from its registers a BUFx4 repeater among them, so the long wire carries one pin. Moving
+the leaf buffer instead put the long wire on the parent net, which at global route gave the
+leaf 270 ps of delay and 211 ps of hold violation.
+
+The SRAM clock pin takes 25 fF, and an ICGx2 beside it gave 77 ps of clock slew at the
+typical corner. The routed ECO resizes the twelve gates to ICGx4.
 
 Port registers
 --------------

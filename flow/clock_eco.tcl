@@ -92,3 +92,38 @@ proc sram_gate_neighbour {inst boxes} {
     }
     return 0
 }
+
+# Move each buffer inside a chain of single clock buffers to the middle of its neighbours
+# The clk_pix input chain had its first two BUFx12 in the top row of a pin channel, which took
+# the static drop on VSS there to 2.06%. The chain's wire length stays the same.
+proc clock_chain_spread {reach} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set output [$inst findITerm Y]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        set in_net [$input getNet]
+        set out_net [$output getNet]
+        if {[llength [$in_net getITerms]] != 2 || [llength [$in_net getBTerms]] || [llength [$out_net getITerms]] != 2} continue
+        set ends {}
+        foreach iterm [concat [$in_net getITerms] [$out_net getITerms]] {
+            if {[$iterm getInst] ne $inst} { lappend ends $iterm }
+        }
+        lassign [[lindex $ends 0] getAvgXY] found x0 y0
+        lassign [[lindex $ends 1] getAvgXY] found x1 y1
+        lassign [$output getAvgXY] found x y
+        set middle_x [expr {($x0 + $x1) / 2.0}]
+        set middle_y [expr {($y0 + $y1) / 2.0}]
+        if {abs($middle_x - $x) + abs($middle_y - $y) <= $reach * $micron} continue
+        $inst setLocation [expr {round($middle_x - [[$inst getMaster] getWidth] / 2)}] [expr {round($middle_y)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+        puts [format "Clock chain: %s moved %.1f um to the middle of its neighbours" [$inst getName] \
+            [expr {(abs($middle_x - $x) + abs($middle_y - $y)) / $micron}]]
+    }
+    puts "Clock chain: $moved buffers moved"
+    return $moved
+}

@@ -54,10 +54,11 @@ source $::env(SCL_FLOW)/port_clock.tcl
 port_clock_attach clk_pix 40.0 30.0 200 {{} {}}
 timing_summary 5_2_route_eco_port
 
-# Strengthen the SRAM clock gates and repeat far leaves at their registers
+# Strengthen the SRAM clock gates, repeat far leaves at their registers and spread delay chains
 source $::env(SCL_FLOW)/clock_eco.tcl
 sram_gate_resize ICGx4_ASAP7_75t_L
 clock_leaf_repeat 20.0 BUFx4_ASAP7_75t_L
+clock_chain_spread 5.0
 timing_summary 5_2_route_eco_clock
 
 # Repair slew, then setup, then hold
