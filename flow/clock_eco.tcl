@@ -127,3 +127,60 @@ proc clock_chain_spread {reach} {
     puts "Clock chain: $moved buffers moved"
     return $moved
 }
+
+# Return the mean clk_mem arrival in ps at the registers of one bus column
+proc clock_mem_column {side} {
+    set total 0.0
+    set count 0
+    foreach inst [[[ord::get_db_block] findGroup bus_$side] getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set pin [get_pins -quiet [$inst getName]/CLK]
+        if {![llength $pin]} continue
+        set arrival [port_clock_arrival $pin clk_mem]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} { utl::error FLW 988 "No clk_mem register found in the $side bus column." }
+    return [expr {$total / $count}]
+}
+
+# Balance the two bus columns of clk_mem by threshold swaps on their trunks
+# The early column's trunk is slowed one flavour step at a time, and then the late column's is
+# sped up, until the mean arrivals lie within the limit. A swap changes no wire, so the extraction
+# stays valid. The leaf buffers of a column are swapped together, as a last step on each side.
+proc clock_mem_balance {limit} {
+    set block [ord::get_db_block]
+    set order {SL L R}
+    for {set round 1} {$round <= 20} {incr round} {
+        sta::worst_slack_cmd max
+        set west [clock_mem_column west]
+        set east [clock_mem_column east]
+        puts [format "Clock mem: round %d, west %.1f ps, east %.1f ps" $round $west $east]
+        if {abs($west - $east) <= $limit} { return }
+        set early [expr {$west < $east ? "west" : "east"}]
+        set late [expr {$west < $east ? "east" : "west"}]
+        set swapped 0
+        foreach {side step} [list $early 1 $late -1] {
+            foreach stage {trunk_1 trunk_2 spine leaf_*} {
+                set insts {}
+                foreach inst [$block getInsts] {
+                    if {[string match clk_mem_${side}_$stage [$inst getName]]} { lappend insts $inst }
+                }
+                if {![llength $insts]} continue
+                set index [lsearch -exact $order [eco_current [[lindex $insts 0] getMaster]]]
+                set flavour [lindex $order [expr {$index + $step}]]
+                if {$index < 0 || $flavour eq ""} continue
+                foreach inst $insts { $inst swapMaster [eco_flavour [$inst getMaster] $flavour] }
+                puts "Clock mem: [llength $insts] clk_mem_${side}_$stage buffers swapped to $flavour"
+                set swapped 1
+                break
+            }
+            if {$swapped} break
+        }
+        if {!$swapped} {
+            puts "Clock mem: no trunk buffer left to swap"
+            return
+        }
+    }
+}

@@ -24,6 +24,13 @@ set_propagated_clock [all_clocks]
 sram_clock_report
 timing_summary 5_2_route_pre_eco
 
+# Balance the clk_mem columns, then read the constraints again for the moved mean
+source $::env(SCL_FLOW)/port_clock.tcl
+source $::env(SCL_FLOW)/clock_eco.tcl
+clock_mem_balance 8.0
+source $::env(SCL_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
 # Swap flavours for hold, then for setup
 # Hold is mended to 3 ps where the cell keeps 30 ps of setup, and setup to 3 ps where the cell
 # keeps 15 ps of hold. Sign-off extracts the same wires with the same rules.
