@@ -184,3 +184,29 @@ proc clock_mem_balance {limit} {
         }
     }
 }
+
+# Give each SRAM clock gate the threshold flavour whose clock lead comes nearest the target
+# A swap changes no wire, so this trims the leads on the extraction after the routed ECO.
+proc sram_gate_tune {target} {
+    set block [ord::get_db_block]
+    dict for {gate_name sram_name} [sram_clock_gates] {
+        set gate [$block findInst $gate_name]
+        sta::worst_slack_cmd max
+        lassign [sram_register_arrival [get_cells $sram_name]] registers count
+        set best [eco_current [$gate getMaster]]
+        set best_lead ""
+        foreach flavour {SL L R} {
+            set master [eco_flavour [$gate getMaster] $flavour]
+            if {$master ne "NULL"} { $gate swapMaster $master }
+            sta::worst_slack_cmd max
+            set lead [expr {$registers - [sram_clock_arrival [get_pins $sram_name/clk]]}]
+            if {$best_lead eq "" || abs($lead - $target) < abs($best_lead - $target)} {
+                set best $flavour
+                set best_lead $lead
+            }
+        }
+        set master [eco_flavour [$gate getMaster] $best]
+        if {$master ne "NULL"} { $gate swapMaster $master }
+        puts [format "SRAM clock: %s gate %s, lead %.1f ps" $sram_name $best $best_lead]
+    }
+}

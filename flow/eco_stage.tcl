@@ -24,10 +24,12 @@ set_propagated_clock [all_clocks]
 sram_clock_report
 timing_summary 5_2_route_pre_eco
 
-# Balance the clk_mem columns, then read the constraints again for the moved mean
+# Balance the clk_mem columns and trim the SRAM clock leads, then read the constraints again
 source $::env(SCL_FLOW)/port_clock.tcl
 source $::env(SCL_FLOW)/clock_eco.tcl
 clock_mem_balance 8.0
+sram_gate_tune 50.0
+sram_clock_report
 source $::env(SCL_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
