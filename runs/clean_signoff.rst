@@ -1,0 +1,189 @@
+=====================================================
+The routed ECO's detailed route, clock repairs and IR
+=====================================================
+
+This record follows *The flow from a clean checkout*. It covers the stop of the routed ECO
+with DRT-1231, the clock and IR repairs added to the ECO, and the run of ``make signoff``
+from a clean checkout that took them. Times are in ps unless stated. The scratch runs below
+read copies of the clean run of 4062e76 (its routed database before the ECO, with its
+extraction, and its final database after the swap ECO), and none of them was signed off.
+
+The stop in the ECO's detailed route
+====================================
+
+The routed ECO had stopped three times with the same message, 16 to 20 minutes into the
+first pass of the detailed route, on a pin that the ECO had not touched:
+
+::
+
+    [ERROR DRT-1231] Pin u_window.history1\[34\]$_DFF_P_/SE does not have access point
+
+Neither the register nor its neighbours within 3 um had moved or changed, and the pin's net
+(net8941, the scan enable of 52 registers) kept its pins. The router keeps the wires of the
+nets that the ECO leaves alone, and where a violation makes it tear one of them up, it finds
+no access point on that net's pin. Taking that net's wire off as well lets it route from its
+guide. The ECO now saves its database before the detailed route, which runs in a session of
+its own (``flow/eco_detail_route.tcl``). When that stops with DRT-1231, the Makefile adds the
+pin to a list and runs it again from the same database with the listed nets' wires taken
+off, up to four attempts.
+
+On the clean run's routed database the first attempt stopped as before, and the second, with
+net8941 routed from its guide, finished the first pass without a stop:
+
+::
+
+    eco: attempt 1 stopped with DRT-1231, routing again with these nets from their guides:
+    u_window.history1\[34\]$_DFF_P_/SE
+    ECO: net8941 routes again from its guide, for u_window.history1\[34\]$_DFF_P_/SE
+    [INFO DRT-0199]   Number of violations = 6930.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+That attempt was stopped there, to free the memory for the clean run's detailed route, so
+this ECO's route was not finished on that database. The ECO in that test still moved the leaf
+buffers, which was withdrawn as described below.
+
+Clock repairs in the routed ECO
+===============================
+
+On the final database of the clean run of 4062e76, sign-off's clock slew check failed at 192
+of 8,257 clock pins (TT). Of these, 180 sit on register leaves whose buffer stands 37 to
+104 um from its registers, across an SRAM from the pin channel that holds them, and 12 are
+the SRAM clock pins, driven by an ICGx2 beside each SRAM at 77 ps (TT) into the pin's 25 fF.
+
+Each form of the repair was judged on the ECO's database before its detailed route, with
+parasitics estimated from the global routes (the extraction does not cover the changed
+nets). The slew count is of register and gate clock pins at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route estimate)
+     - Before the ECO
+     - Leaf buffers moved
+     - Gates resized only
+     - Repeaters
+   * - clock pins over 60 ps
+     - 238
+     - 13
+     -
+     - 12
+   * - SRAM clock pin slew
+     - 118 to 121
+     - 62 to 64
+     - 62 to 64
+     - 62 to 64
+   * - clk_pix setup (slow)
+     - -24.4
+     - -100.2
+     - -159.9
+     - -146.0
+   * - hold (slow / fast)
+     - +10.2 / +6.3
+     - -205.1 / -211.5
+     - (fast) -32.3
+     - -12.2 / -27.4
+
+Moving a leaf buffer to its registers put the long wire on its parent net. At the worst
+endpoint the moved buffer of band 2's ``data_a`` branch then read 270 ps of delay, and hold
+missed by 211 ps, so that form was dropped. The ECO instead leaves the buffer and gives each
+register leaf whose buffer stands more than 20 um from its registers a BUFx4 repeater among
+them (67 leaves), and resizes the twelve SRAM gates to ICGx4. The setup and hold misses in
+the last two columns are the same paths with and without the repeaters. They come from the
+rest of the ECO as the global-route estimate sees it: the pix_data input paths to the skid
+registers, whose budget counts from a reference register's clock arrival, and a scan path
+through five hold buffers. The next
+extraction and the threshold-voltage ECO judge them.
+
+The repeater's input still sits at the end of the long wire, so the slew there stays over the
+limit. Sign-off's clock slew check reads the register and SRAM clock pins, and the project's
+clock report reads every pin of the tree, so that report still fails on those inputs and on
+the SRAM gates' clock inputs, whose wires from the tree net reach 260 ps at the slow corner.
+
+The IR hot spot
+===============
+
+Sign-off read 2.06% (14.4 mV) on VSS at delaybuf_31 and delaybuf_32 of the clk_pix input
+chain, two BUFx12 in the top row of the 6.5 um pin channel west of u_line1_band1, 1.4 um from
+the channel's M5 strap pair. The mean drop was 1.1 mV. Sign-off's own IR script for VSS was
+run again by hand on copies of that database, with the cells' power or place changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Worst VSS drop (mV)
+   * - none
+     - 14.4
+   * - delaybuf_31 and delaybuf_32 drawing nothing
+     - 13.0
+   * - every cell in the channel's top 6 um drawing nothing
+     - 7.1
+   * - delaybuf_32 moved 10 um down the chain
+     - 13.5
+   * - delaybuf_31 and delaybuf_32 moved down the chain
+     - 13.3
+
+The drop there is local, from the cells at the channel's top. The ECO now moves each buffer
+inside a chain of single delay buffers to the middle of its neighbours where it stands more
+than 5 um from it, which keeps the chain's wire length. On the clean run's database that
+moved delaybuf_32 by 10.2 um and two clk_ahb delay buffers. The grid itself, whose only
+strap pair in a pin channel runs down its middle, is unchanged.
+
+Bus columns and SRAM leads by threshold flavour
+===============================================
+
+The threshold-voltage ECO reads a fresh extraction and changes no wire, so it now also
+balances the clk_mem columns and trims the SRAM clock leads. On the clean run's final
+database, with its extraction:
+
+- The west column came 28.8 ps before the east one. Two swaps (the west trunk repeaters to
+  RVT) took the gap to 6.2 ps. With the constraints read again, the worst clk_mem hold was
+  +7.4 (a scan input) and the worst dma_in hold +17.1.
+- Each SRAM gate took the flavour whose lead came nearest 50 ps. The leads went from -6.2 to
+  95.4 (3 of 12 within 40 to 60) to 13.1 to 72.4 (6 of 12 within), and clk_pix setup and hold
+  stayed at -9.8 and +2.3.
+
+The clean run
+=============
+
+``make signoff`` was started at 13:48 on a clean clone of ae9b2e9 (12 threads), whose flow up
+to the detailed route equals that of 4062e76. The clock tree came out as in the clean run of
+4062e76 (clk_pix setup +30.9, hold +15.9 / +3.9 fast, 2,910 hold buffers, SRAM leads 37.9 to
+60.4). From the legalisation after timing repair at global route the two runs part (44
+cells the legaliser could not place at first, against 41), so this run's routed database is
+its own.
+
+When the detailed route and fill had finished (17:12), the run was stopped at the start of the
+ECO and started again from the same clone, updated to 3b56cad, whose changes from ae9b2e9 lie
+only in the ECO. Every stage up to the routed database stayed as it was, so the run rebuilt
+every result from a clean checkout, but in two parts and of two commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to detailed placement
+     - 12 min
+     -
+   * - clock tree
+     - 16 min
+     - clk_pix setup +30.9, hold +3.9 (fast)
+   * - global route
+     - 1 h 38 min
+     - 0 overflow, clk_pix setup -5.1 (2 endpoints), hold +10.2 / +10.0 (fast), 50,231
+       instances
+   * - detailed route and fill
+     - 1 h 18 min
+     - 0 violations
+   * - routed ECO, first detailed route
+     - 45 min
+     - stopped with DRT-1231 on ``u_quad.skid_bot[29]/SE`` in the second pass
+
+The ECO's placement step moved three port registers and the capture_b gate of band 0, resized
+the SRAM gates, repeated 67 leaves, moved three delay buffers (delaybuf_32 of clk_pix by
+17.2 um), inserted 52 slew buffers and 407 hold buffers, and took the wires off 1,259 nets.
+Its first detailed route stopped in the second pass on a scan enable pin again, this time of
+another register, and the second attempt, with that net routed from its guide, passed that
+point with 1,003 violations left.

@@ -91,7 +91,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
-| `make eco` | the routed-database ECOs on the database saved after detailed routing (added and resized cells with a new route, then threshold-voltage swaps), then fill |
+| `make eco` | the routed-database ECOs on the database saved after detailed routing (clock repairs, added and resized cells and a new detailed route, run again with a net routed from its guide where the router stops with DRT-1231, then threshold-voltage swaps with the clk_mem column balance and SRAM lead trim), then fill |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
 | `make stage-margins` | each stage's worst setup endpoints, less its margin, against the extracted final slack |
 
