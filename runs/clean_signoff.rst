@@ -94,10 +94,12 @@ registers, whose budget counts from a reference register's clock arrival, and a 
 through five hold buffers. The next
 extraction and the threshold-voltage ECO judge them.
 
-The repeater's input still sits at the end of the long wire, so the slew there stays over the
-limit. Sign-off's clock slew check reads the register and SRAM clock pins, and the project's
-clock report reads every pin of the tree, so that report still fails on those inputs and on
-the SRAM gates' clock inputs, whose wires from the tree net reach 260 ps at the slow corner.
+The repeater's input still sits at the end of the long wire, so the slew there stays high.
+Sign-off's clock slew check reads the register and SRAM clock pins. The project's clock report
+reads every pin of the tree and gives the worst, which the constraints do not limit: on the
+clean run below, 229.5 ps at a leaf buffer's input at the slow corner. The SRAM gates' clock
+inputs, whose wires from the tree net are long, reach 260 ps there with global-route
+parasitics.
 
 The IR hot spot
 ===============
@@ -185,5 +187,98 @@ The ECO's placement step moved three port registers and the capture_b gate of ba
 the SRAM gates, repeated 67 leaves, moved three delay buffers (delaybuf_32 of clk_pix by
 17.2 um), inserted 52 slew buffers and 407 hold buffers, and took the wires off 1,259 nets.
 Its first detailed route stopped in the second pass on a scan enable pin again, this time of
-another register, and the second attempt, with that net routed from its guide, passed that
-point with 1,003 violations left.
+another register. The second attempt, with that net routed from its guide, finished with 0
+violations (about 50 minutes). The rest of the ECO, fill, GDS and the final report took 10
+minutes, and ``signoff run --record`` began at 19:05.
+
+On the ECO's extraction the threshold-voltage ECO found:
+
+::
+
+    Summary 5_2_route_pre_eco: slow clk_pix  setup WNS -63.756 TNS -150.8 failing 3  hold WNS -11.286 failing 15
+    Summary 5_2_route_pre_eco: fast clk_pix  setup WNS 252.824  hold WNS -19.099 TNS -340.1 failing 50
+    Clock mem: round 1, west 250.1 ps, east 280.0 ps
+    Clock mem: round 3, west 272.9 ps, east 280.0 ps
+    ECO: 1 cells slowed for hold, 10 sped up for setup
+    Summary 5_2_route_eco: slow clk_pix  setup WNS -3.396 TNS -3.4 failing 1  hold WNS -10.340 failing 1
+    Summary 5_2_route_eco: fast clk_pix  setup WNS 252.844  hold WNS -15.260 TNS -205.2 failing 28
+
+The hold misses are new: the routed ECO's repair read the extraction from before the ECO, in
+which the repeated leaves have no wire, so it did not see how the repeaters moved the clock of
+the band registers. Threshold swaps could mend only one of them. The SRAM leads after the trim
+were 25.7 to 109.3 (5 of 12 within 40 to 60). The ICGx4 gates clock the SRAMs earlier than
+the ICGx2 did, and six gates at RVT, the slowest flavour, stayed over 60.
+
+Sign-off of the clean run
+-------------------------
+
+``signoff run --record`` on the clean run's final database gave SIGNOFF FAIL, with 23 checks
+passed, slack and ir failed, and clocks and electrical open:
+
+::
+
+    FAIL  slack        29 of 36 items passed, 391 s
+            fail setup/func/SS: -0.00422 ns (at least 0), pix_data[9] to u_window.skid_main[9]$_DFF_P_/D; 1 of 18144 endpoints miss
+            fail hold/func/FF: -0.01526 ns (at least 0), u_window.band[2].data_b[37]$_DFF_P_/QN to u_window.u_inter_band2.u_macro/wd_in[37]; 28 of 18112 endpoints miss, by 0.2052 ns in all
+    FAIL  ir           1 of 2 items passed, 737 s
+            fail drop/VSS: 2.2099 % (at most 2), 15.5 mV at wire15799 (115.749, 163.08)
+    OPEN  clocks       19 of 22 items passed, 905 s
+            fail port_skew/func/SS/clk_pix: 0.11507 ns (at most 0.046295), u_window.band[2].write_enable_b$_SDFF_PP0_/CLK at 0.4683, mean 0.3532; 3 of 142 port registers over
+    OPEN  electrical   7 of 13 items passed, 391 s
+            fail slew/func/SS: 4 pins over; worst _49264_/A 0.4394 ns (at most 0.32), _49155_/A 0.3544 ns (at most 0.32)
+    SIGNOFF FAIL discovery_scl (not signed off): 23 passed; failed: ir, slack; open: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Swap ECO only, clean run of 4062e76
+     - Clean run of ae9b2e9 and 3b56cad
+   * - clk_pix setup (func SS)
+     - -9.9 (2 endpoints)
+     - -4.2 (1 endpoint, TNS -4.2)
+   * - clk_mem / clk_ahb setup (func SS)
+     - +149.0 / +716.6
+     - +167.1 / +706.1
+   * - hold (func FF)
+     - +2.3
+     - -15.3 (28 endpoints, TNS -205.2); SS -10.3 (1)
+   * - clock pins over 60 ps (sign-off, TT)
+     - 192 of 8,257
+     - 0
+   * - port skew, clk_pix (SS / TT / FF)
+     - 8 / 3 / 3 of 142
+     - 3 / 20 / 21 of 142
+   * - pins over the slew limit (SS)
+     - 141
+     - 4
+   * - IR drop VDD / VSS
+     - 1.53% / 2.06%
+     - 1.53% / 2.21%
+   * - DRC
+     - 0 markers
+     - 0 markers
+   * - power
+     - 59.11 mW
+     - 59.15 mW
+
+The clock repairs cleared sign-off's clock slew check, and the routed ECO's slew repair took
+the slew misses from 141 pins to 4. Three things got worse. Hold misses at the band registers
+come from the repeaters, as above. Port skew at TT and FF rose from 3 to about 20 registers,
+with the same worst register (``band[2].write_enable_b``, the first register of scan chain
+0, which no leaf within the port step's reach serves). The VSS drop rose to 2.21% at an ECO
+slew buffer (wire15799) in the same top rows of the same pin channel, so moving one delay
+buffer out was not enough there.
+
+The figures that ``signoff run --record`` wrote for this run:
+
+::
+
+    discovery_scl,hold_slack_ns,-0.01526
+    discovery_scl,setup_slack_ns,-0.00422
+    discovery_scl,power_mw,59.1507
+    discovery_scl,cell_area_um2,6752.42
+    discovery_scl,wire_length_um,601055
+
+.. image:: clean_signoff.png
+   :alt: The clean run's final database, M4 to M7 and the bus columns

@@ -28,17 +28,17 @@ sign-off run, recorded in `runs/route_eco.rst`, `runs/signoff.csv` and
 `runs/worst_paths.txt`, unless the run column names another record.
 
 The flow at the head of main differs from the one that made this database. Placement and
-the clock tree took the platform's layer RC there, and head takes OpenRCX's. Head also
-places each SRAM clock gate beside its SRAM before the tree, chooses the SRAM clock gates
-again after global routing, repairs hold again after legalisation at global route, and
-brings clk_pix port registers near the clock's mean arrival in the routed ECO. A
-`make signoff` of head from a clean checkout routed with 0 overflow and 0 router
-violations, but its routed ECO stopped with DRT-1231 on a pin that the ECO had not touched
-(`u_window.history1[34]/SE`), three times, and the cause is open. A copy of that routed
-database was taken through the threshold-voltage ECO alone, fill and the final stage. The
-`signoff` run on it gave SIGNOFF FAIL with clk_pix setup -9.9 ps at two input paths, hold
-+2.3 ps, IR drop 1.53% (VDD) and 2.06% (VSS), and clock slew, port skew and slew open, so
-the database of record stays attempt D's (`runs/clean_flow.rst`).
+the clock tree take OpenRCX's layer RC, each SRAM clock gate is placed beside its SRAM, and
+the routed ECO brings clk_pix port registers near the clock's mean arrival, resizes the SRAM
+gates, repeats far register leaves, spreads delay chains and runs its detailed route again
+with a net routed from its guide where the router stops with DRT-1231. The threshold-voltage
+ECO then balances the clk_mem columns and trims the SRAM leads. A `make signoff` from a clean
+checkout of ae9b2e9, restarted at the ECO with 3b56cad, reached the end: 0 overflow, 0 router
+violations before and after the ECO, and `signoff` gave SIGNOFF FAIL with 23 checks passed.
+Its clock slew check passes and slew is over at 4 pins, but clk_pix setup misses by 4.2 ps at
+one input path, hold by 15.3 ps at 28 endpoints (FF), whose clock the ECO's leaf repeaters
+moved unseen, and the VSS drop reaches 2.21% at the top of a pin channel. The database of
+record therefore stays attempt D's (`runs/clean_signoff.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,6 +50,7 @@ the database of record stays attempt D's (`runs/clean_flow.rst`).
 | IR drop | at most 2% a rail | VDD 1.66%, VSS 1.85% | runs/route_eco.rst |
 | power | reported | 59.26 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
 | clock slew | 60 ps at clock pins (sign-off) | 276 of 8,257 clock pins over, worst 164.4 ps (TT) | runs/route_eco.rst |
+| clock slew, clean run of head | 60 ps at clock pins (sign-off) | 0 of 8,257 clock pins over (TT), with clk_pix hold -15.3 ps at 28 endpoints (FF) | runs/clean_signoff.rst |
 | SRAM clock lead | 40 to 60 ps | 42.3 to 148.7 ps, 5 of 12 within | runs/route_eco.rst |
 | clk_mem columns | balanced within 10 ps | 15.2 ps (slow), 14.9 ps (fast) | runs/route_eco.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
@@ -63,8 +64,8 @@ the database of record stays attempt D's (`runs/clean_flow.rst`).
 | flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | met on the clean run, the first placed and routed with the OpenRCX layer RC: R equal, C within 2.6% at both corners | runs/clean_flow.rst |
 | stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 833.8, 105.7 and 88.1 ps | runs/route_eco.rst |
 
-What stays open is listed in `signoff/pending`. `make signoff` has not yet been run from a
-clean checkout to the end.
+What stays open is listed in `signoff/pending`. `make signoff` has been run from a clean
+checkout to the end once, in two parts of two commits (`runs/clean_signoff.rst`).
 
 ## Building and testing
 
