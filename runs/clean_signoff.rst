@@ -270,6 +270,26 @@ with the same worst register (``band[2].write_enable_b``, the first register of 
 slew buffer (wire15799) in the same top rows of the same pin channel, so moving one delay
 buffer out was not enough there.
 
+``make signoff`` ended at 19:54 with ``signoff: failed: signoff check-final clock-report
+stage-margins``. From the start at 13:48 it took 6 h 5 min of wall time in its two parts
+(3 h 24 min to the routed database, 2 h 41 min from the ECO to the end), with scratch runs
+beside it during global routing. The bad-input tests of the project checks all passed.
+
+The project checks of ``make signoff`` on this run:
+
+- check-final fails on placed instances (43,663 without fill, decap and taps, against 45,000
+  to 55,000). Outline, starting utilisation and the SLVT share (5.5%) pass.
+- clock-report fails. The clk_pix register spread is 186.4 (slow) and 133.5 (fast), five SRAM
+  leads of twelve are within 40 to 60, and the clk_mem columns lie 7.1 apart at the slow
+  corner but 18.0 at the fast one, since the balancing swaps were judged at the slow corner
+  only.
+- scan-flush, reset-xcheck and check-floorplan pass, and flow-correlation passes (6 layers
+  within 5% at both corners).
+- stage-margins fails: with zero margins the place, cts and grt tables would need 819.9, 117.5
+  and 52.9 (18 groups).
+
+The worst setup and hold paths per clock, corner and mode are in ``clean_worst_paths.txt``.
+
 The figures that ``signoff run --record`` wrote for this run:
 
 ::

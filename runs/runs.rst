@@ -210,3 +210,13 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 (92 of 459 windows); IR 1.53% / 2.06%
      - 43,072 placed cells
      - *The flow from a clean checkout*
+   * - Clean run of ae9b2e9, restarted at the routed ECO with 3b56cad
+     - ae9b2e9, 3b56cad
+     - GDS, ``signoff run --record`` (SIGNOFF FAIL: slack, ir)
+     - -4.2 (1 endpoint, input path)
+     - -4.2
+     - -15.3 fast (28 endpoints), -10.3 slow
+     - 0
+     - 0 (92 of 459 windows); IR 1.53% / 2.21%
+     - 43,663 placed cells
+     - *The routed ECO's detailed route, clock repairs and IR*

@@ -65,7 +65,8 @@ record therefore stays attempt D's (`runs/clean_signoff.rst`).
 | stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 833.8, 105.7 and 88.1 ps | runs/route_eco.rst |
 
 What stays open is listed in `signoff/pending`. `make signoff` has been run from a clean
-checkout to the end once, in two parts of two commits (`runs/clean_signoff.rst`).
+checkout to the end once, in two parts of two commits, in 6 h 5 min on 12 threads
+(`runs/clean_signoff.rst`).
 
 ## Building and testing
 
