@@ -153,7 +153,8 @@ to the detailed route equals that of 4062e76. The clock tree came out as in the 
 4062e76 (clk_pix setup +30.9, hold +15.9 / +3.9 fast, 2,910 hold buffers, SRAM leads 37.9 to
 60.4). From the legalisation after timing repair at global route the two runs part (44
 cells the legaliser could not place at first, against 41), so this run's routed database is
-its own.
+its own. Both ran on 12 threads, so that legalisation does not repeat exactly on this
+machine, and a result taken from one run's global route on is not that of the next run.
 
 When the detailed route and fill had finished (17:12), the run was stopped at the start of the
 ECO and started again from the same clone, updated to 3b56cad, whose changes from ae9b2e9 lie
