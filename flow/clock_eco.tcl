@@ -128,39 +128,51 @@ proc clock_chain_spread {reach} {
     return $moved
 }
 
-# Return the mean clk_mem arrival in ps at the registers of one bus column
-proc clock_mem_column {side} {
+# Return the mean clk_mem arrival in ps at the registers of one bus column, at one corner
+proc clock_mem_column {side corner} {
     set total 0.0
     set count 0
     foreach inst [[[ord::get_db_block] findGroup bus_$side] getInsts] {
         if {![[$inst getMaster] isSequential]} continue
         set pin [get_pins -quiet [$inst getName]/CLK]
         if {![llength $pin]} continue
-        set arrival [port_clock_arrival $pin clk_mem]
-        if {$arrival eq ""} continue
-        set total [expr {$total + $arrival}]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals clk_mem $corner]} continue
+        set total [expr {$total + [dict get $arrivals clk_mem $corner] * 1e12}]
         incr count
     }
     if {!$count} { utl::error FLW 988 "No clk_mem register found in the $side bus column." }
     return [expr {$total / $count}]
 }
 
+# Return the west column's lead over the east one at the slow and the fast corner
+proc clock_mem_gaps {} {
+    sta::worst_slack_cmd max
+    set gaps {}
+    foreach corner {slow fast} {
+        lappend gaps [expr {[clock_mem_column east $corner] - [clock_mem_column west $corner]}]
+    }
+    return $gaps
+}
+
 # Balance the two bus columns of clk_mem by threshold swaps on their trunks
-# The early column's trunk is slowed one flavour step at a time, and then the late column's is
-# sped up, until the mean arrivals lie within the limit. A swap changes no wire, so the extraction
-# stays valid. The leaf buffers of a column are swapped together, as a last step on each side.
+# Each round takes the first swap that brings the worse corner's gap down: the early column's
+# trunk, spine or leaves one flavour slower, or the late column's one flavour faster. The
+# flavours' delays scale differently with the corner (three RVT swaps on the west trunk took
+# 22.9 ps off the gap at the slow corner and 8.7 ps at the fast one), so a swap that leaves the
+# worse corner further off is undone. A swap changes no wire, so the extraction stays valid.
 proc clock_mem_balance {limit} {
     set block [ord::get_db_block]
     set order {SL L R}
+    set gaps [clock_mem_gaps]
     for {set round 1} {$round <= 20} {incr round} {
-        sta::worst_slack_cmd max
-        set west [clock_mem_column west]
-        set east [clock_mem_column east]
-        puts [format "Clock mem: round %d, west %.1f ps, east %.1f ps" $round $west $east]
-        if {abs($west - $east) <= $limit} { return }
-        set early [expr {$west < $east ? "west" : "east"}]
-        set late [expr {$west < $east ? "east" : "west"}]
-        set swapped 0
+        lassign $gaps slow fast
+        set worst [expr {max(abs($slow), abs($fast))}]
+        puts [format "Clock mem: round %d, west leads east by %.1f ps (slow) and %.1f ps (fast)" $round $slow $fast]
+        if {$worst <= $limit} { return }
+        set early [expr {$slow + $fast > 0 ? "west" : "east"}]
+        set late [expr {$slow + $fast > 0 ? "east" : "west"}]
+        set kept 0
         foreach {side step} [list $early 1 $late -1] {
             foreach stage {trunk_1 trunk_2 spine leaf_*} {
                 set insts {}
@@ -171,15 +183,21 @@ proc clock_mem_balance {limit} {
                 set index [lsearch -exact $order [eco_current [[lindex $insts 0] getMaster]]]
                 set flavour [lindex $order [expr {$index + $step}]]
                 if {$index < 0 || $flavour eq ""} continue
+                set masters [lmap inst $insts { [$inst getMaster] getName }]
                 foreach inst $insts { $inst swapMaster [eco_flavour [$inst getMaster] $flavour] }
-                puts "Clock mem: [llength $insts] clk_mem_${side}_$stage buffers swapped to $flavour"
-                set swapped 1
-                break
+                set trial [clock_mem_gaps]
+                if {max(abs([lindex $trial 0]), abs([lindex $trial 1])) < $worst} {
+                    puts "Clock mem: [llength $insts] clk_mem_${side}_$stage buffers swapped to $flavour"
+                    set gaps $trial
+                    set kept 1
+                    break
+                }
+                foreach inst $insts master $masters { $inst swapMaster [[ord::get_db] findMaster $master] }
             }
-            if {$swapped} break
+            if {$kept} break
         }
-        if {!$swapped} {
-            puts "Clock mem: no trunk buffer left to swap"
+        if {!$kept} {
+            puts [format "Clock mem: no swap brings the columns closer than %.1f ps" $worst]
             return
         }
     }

@@ -291,6 +291,14 @@ The project checks of ``make signoff`` on this run:
 
 The worst setup and hold paths per clock, corner and mode are in ``clean_worst_paths.txt``.
 
+The clk_mem balancing was then changed to judge both corners. Each round keeps the first
+threshold swap that brings the worse corner's gap down and undoes any other. On this run's
+database after the routed ECO, with its extraction, the gap went from 30.0 (slow) and 26.7
+(fast) to -11.1 and 11.9 after four swaps, and no further swap helped, because a flavour step
+moves the slow corner about three times as far as the fast one. The slow-only form had left
+7.1 and 18.0. Neither meets 10 ps at both corners, which would need the trunk buffers' sizes
+changed in the routed ECO. This form has not been through a full run.
+
 The figures that ``signoff run --record`` wrote for this run:
 
 ::
