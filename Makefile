@@ -14,7 +14,7 @@ VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
-	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run
+	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-round2
 
 all: place
 
@@ -70,31 +70,45 @@ route: global-route
 	$(ORFS) route
 
 # Routed-database ECO, then fill again
-# Each extraction runs in a session of its own, since it drops the router's patches. The first
-# ECO adds and resizes cells and routes again, and the second swaps threshold flavours only, on a
-# new extraction. It writes the routed database anew, so the flow's fill step runs again on it.
-# The detailed route of the first ECO can stop with DRT-1231 on a net that the ECO left alone.
-# It is then run again, from the same database, with that net routed from its guide.
-eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract \
-		SCL_EXTRACT_DB=5_2_route_pre_eco.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_pre_eco.spef
+# Each extraction runs in a session of its own, since it drops the router's patches. A round adds
+# and resizes cells and routes again, then swaps threshold flavours only, on a new extraction.
+# The first round also repairs the clock tree. Its repairs read parasitics that have no wires
+# for the new clock nets, so the second round repairs again on an extraction that has them.
+# The last round writes the routed database that the flow's fill step reads.
+# A round's detailed route can stop with DRT-1231 on a net that the ECO left alone. It is then
+# run again, from the same database, with that net routed from its guide.
+define eco_round
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract_start \
+		SCL_EXTRACT_DB=$(2) SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef
 	rm -f $(RESULTS)/5_2_route_eco_reroute.txt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route \
-		SCL_ECO_DB=5_2_route_pre_eco.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_pre_eco.spef SCL_ECO_OUT=5_2_route_eco_placed.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_route \
+		SCL_ECO_ROUND=$(1) SCL_ECO_DB=$(2) SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef \
+		SCL_ECO_OUT=5_2_route_eco$(1)_placed.odb
 	for attempt in 1 2 3 4; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_detail_route \
-			SCL_ECO_DB=5_2_route_eco_placed.odb SCL_ECO_OUT=5_2_route_eco_route.odb && break; \
-		cp $(LOGS)/5_2_route_eco_detail_route.log $(LOGS)/5_2_route_eco_detail_route_$$attempt.log; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_detail_route \
+			SCL_ECO_DB=5_2_route_eco$(1)_placed.odb SCL_ECO_OUT=5_2_route_eco$(1)_routed.odb && break; \
+		cp $(LOGS)/5_2_route_eco$(1)_detail_route.log $(LOGS)/5_2_route_eco$(1)_detail_route_$$attempt.log; \
 		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-			$(LOGS)/5_2_route_eco_detail_route.log > $(BUILD)/eco_reroute_pins.txt; \
+			$(LOGS)/5_2_route_eco$(1)_detail_route.log > $(BUILD)/eco_reroute_pins.txt; \
 		test -s $(BUILD)/eco_reroute_pins.txt -a $$attempt -lt 4 || exit 1; \
-		echo "eco: attempt $$attempt stopped with DRT-1231, routing again with these nets from their guides:"; \
+		echo "eco: round $(1), attempt $$attempt stopped with DRT-1231, routing again with these nets from their guides:"; \
 		cat $(BUILD)/eco_reroute_pins.txt | tee -a $(RESULTS)/5_2_route_eco_reroute.txt; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
-		SCL_EXTRACT_DB=5_2_route_eco_route.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco_route.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-		SCL_ECO_DB=5_2_route_eco_route.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco_route.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract \
+		SCL_EXTRACT_DB=5_2_route_eco$(1)_routed.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_routed.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_vt \
+		SCL_ECO_ROUND=$(1) SCL_ECO_DB=5_2_route_eco$(1)_routed.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco$(1)_routed.spef \
+		SCL_ECO_OUT=$(3)
+endef
+
+eco: route
+	$(call eco_round,1,5_2_route_pre_eco.odb,5_2_route_eco1.odb)
+	$(call eco_round,2,5_2_route_eco1.odb,5_2_route.odb)
+	$(ORFS) route
+
+# The second round alone, on a database whose first round has run
+eco-round2:
+	$(call eco_round,2,5_2_route_eco1.odb,5_2_route.odb)
 	$(ORFS) route
 
 final: eco

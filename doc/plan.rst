@@ -1127,13 +1127,22 @@ first clean-flow attempt that reached sign-off, the 120 registers behind band 0'
 ``capture_b`` gate came 75 ps after the mean, and two of them are scan chain ends at
 ``scan_in`` and ``scan_out``.
 
-The routed ECO therefore measures every clk_pix port register on the extraction. A
-register more than 40 ps from the mean moves to a leaf within 30 um whose registers lie
-within 40 ps of it. Where no leaf serves, the register's gate is hung on the clk_pix tree
-net that brings its branch 25 ps from the mean, on the side it came from, provided the
-branch has at most 200 registers. The capture registers take their data from the SRAM
-with about 330 ps of setup slack at the slow corner, so an earlier clock costs nothing
-there, and the ECO's hold repair then treats the paths that leave the branch.
+The routed ECO therefore measures every clk_pix port register on the extraction, at the
+slow and the fast corner, and takes the larger offset. A register more than 40 ps from
+the mean moves to a leaf within 30 um whose registers lie within 40 ps of it at both
+corners. Where no leaf serves, the register's gate is hung on the clk_pix tree net that
+brings its branch 35 ps from the mean at the slow corner, on the side it came from,
+provided the branch has at most 200 registers. The fast corner sees such a branch about
+4 ps further off. The capture registers take their data from the SRAM with about 330 ps
+of setup slack at the slow corner, so an earlier clock costs nothing there, and the ECO's
+hold repair then treats the paths that leave the branch. The skid registers take
+``pix_data`` with only a few picoseconds of setup slack, which is why their branch is
+aimed only 5 ps inside the limit.
+
+The ECO runs in two rounds, and the second one measures again on an extraction that has
+the first round's wires. Where no tree net brings a gated branch nearer, the
+threshold-voltage stage gives the gate and the buffers below it the one flavour that
+brings its worst port register nearest the mean.
 
 Bus clock
 ---------
@@ -1193,6 +1202,15 @@ because above the core rows its rows reach no other strap. M8 and M9 straps are 
 wide, M8 every 10.8 um and M9 every 21.6 um. Over each SRAM, a macro grid of M5 straps
 every 3 um crosses its 110 M4 power stripes. Its halo is 0.5 um below the SRAM, so that
 the core straps reach the top rail of the last row.
+
+The M8 pitch puts the last VSS strap 9.9 um below the core's top edge, because the next
+one would stand above the core, so the top rows reach VSS only through 10 um of M5. In
+the top rows of the pin channel west of ``u_line1_band1``, which hold an SRAM clock gate
+and the clk_pix input chain, that gave 2.21% of drop on VSS. The routed ECO therefore adds
+one more VSS strap on M8, flush with the core's top edge, with copies of the vias of the
+strap below wherever an M5 or M9 strap reaches that far. Signal wires near its new via
+pads are taken off and routed again from their guides. VDD's last strap lies 6.7 um
+below the edge, and it gets none.
 
 The deck limits the cut stacks. The M5 to M8 stacks keep seven rows of cuts at a
 0.078 um pitch, which holds their M6 pads under the 0.64 um limit on M6 height and

@@ -228,3 +228,108 @@ proc sram_gate_tune {target} {
         puts [format "SRAM clock: %s gate %s, lead %.1f ps" $sram_name $best $best_lead]
     }
 }
+
+# Return the buffers and clock gates below a clock net, and the registers that they reach
+proc clock_subtree {net} {
+    set cells {}
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend cells $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend cells $inst
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend registers [$inst getName]
+            }
+        }
+    }
+    return [list $cells $registers]
+}
+
+# Return the worst offset from the mean, at either corner, over a list of port register pins
+proc port_branch_worst {clock pins} {
+    set means [port_clock_means $clock]
+    set worst 0.0
+    foreach pin $pins { set worst [expr {max($worst, abs([port_clock_offset $pin $clock $means]))}] }
+    return $worst
+}
+
+# Give each gated branch whose port registers lie off the clock's mean the flavour that brings
+# them nearest it
+# The gate and the buffers below it take one flavour together. Where that is not enough, the
+# buffer that drives the gate joins them, and then every port register below that buffer
+# counts. The flavour whose worst port register lies nearest the mean at either corner is kept.
+# Moving the skid gate to another tree net found none nearer, and a swap changes no wire, so this
+# runs on the extraction.
+proc port_branch_tune {clock limit} {
+    set block [ord::get_db_block]
+    set means [port_clock_means $clock]
+    set port_pins {}
+    set branches {}
+    dict for {name pin} [port_clock_registers] {
+        set offset [port_clock_offset $pin $clock $means]
+        if {$offset eq ""} continue
+        set register [sta::sta_to_db_inst [$pin instance]]
+        dict set port_pins [$register getName] $pin
+        set gate [port_clock_gate [[$register findITerm CLK] getNet]]
+        if {$gate ne "" && abs($offset) > $limit} { dict set branches $gate 1 }
+    }
+    foreach gate_name [dict keys $branches] {
+        set gate [$block findInst $gate_name]
+        set driver ""
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set tops [list $gate]
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} { lappend tops $driver }
+        set kept_worst ""
+        foreach top $tops {
+            lassign [clock_subtree [[$top findITerm [expr {$top eq $gate ? "GCLK" : "Y"}]] getNet]] cells registers
+            set cells [linsert $cells 0 $top]
+            set pins {}
+            foreach register $registers {
+                if {[dict exists $port_pins $register]} { lappend pins [dict get $port_pins $register] }
+            }
+            set masters [lmap cell $cells { [$cell getMaster] getName }]
+            set worst [port_branch_worst $clock $pins]
+            if {$worst <= $limit} break
+
+            # Try each flavour on the whole branch
+            set best ""
+            set best_worst $worst
+            foreach flavour {SL L R} {
+                foreach cell $cells master $masters {
+                    set original [[ord::get_db] findMaster $master]
+                    set swapped [eco_flavour $original $flavour]
+                    $cell swapMaster [expr {$swapped eq "NULL" ? $original : $swapped}]
+                }
+                set trial [port_branch_worst $clock $pins]
+                puts [format "Port branch: %s with %d cells in %s, worst of %d port registers %.1f ps off the mean" \
+                    [$top getName] [llength $cells] $flavour [llength $pins] $trial]
+                if {$trial < $best_worst} {
+                    set best $flavour
+                    set best_worst $trial
+                }
+            }
+
+            # Keep the best flavour, or the masters as they were
+            foreach cell $cells master $masters {
+                set original [[ord::get_db] findMaster $master]
+                set swapped [expr {$best eq "" ? "NULL" : [eco_flavour $original $best]}]
+                $cell swapMaster [expr {$swapped eq "NULL" ? $original : $swapped}]
+            }
+            puts [format "Port branch: %s kept in %s, worst port register %.1f ps off the mean, before %.1f ps" \
+                [$top getName] [expr {$best eq "" ? "its own flavours" : $best}] $best_worst $worst]
+            if {$best_worst <= $limit} break
+        }
+    }
+}

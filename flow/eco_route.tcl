@@ -24,7 +24,7 @@ foreach corner {slow fast} { read_spef -corner $corner $::env(SCL_ECO_SPEF) }
 set ::clock_tree_built 1
 source $::env(SCL_FUNC_SDC)
 set_propagated_clock [all_clocks]
-timing_summary 5_2_route_eco_start
+timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)_start
 if {![grt::have_routes]} { utl::error FLW 981 "The routed database holds no global routes." }
 
 # Note every cell's master and place, and every net's pins
@@ -47,19 +47,26 @@ foreach net [$block getNets] {
 # Route every change below incrementally
 global_route -start_incremental
 
+# Add a VSS strap along the core's top edge
+source $::env(SCL_FLOW)/power_eco.tcl
+supply_top_strap VSS
+
 # Bring the clk_pix port registers near the clock's mean arrival
 # The measures here read the extraction, which lacks the moved pins, and sign-off judges them.
 source $::env(SCL_FLOW)/sram_clock.tcl
 source $::env(SCL_FLOW)/port_clock.tcl
 port_clock_attach clk_pix 40.0 30.0 200 {{} {}}
-timing_summary 5_2_route_eco_port
+timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)_port
 
 # Strengthen the SRAM clock gates, repeat far leaves at their registers and spread delay chains
-source $::env(SCL_FLOW)/clock_eco.tcl
-sram_gate_resize ICGx4_ASAP7_75t_L
-clock_leaf_repeat 20.0 BUFx4_ASAP7_75t_L
-clock_chain_spread 5.0
-timing_summary 5_2_route_eco_clock
+# Only the first round changes the tree. The second repairs on an extraction that has its wires.
+if {$::env(SCL_ECO_ROUND) == 1} {
+    source $::env(SCL_FLOW)/clock_eco.tcl
+    sram_gate_resize ICGx4_ASAP7_75t_L
+    clock_leaf_repeat 20.0 BUFx4_ASAP7_75t_L
+    clock_chain_spread 5.0
+    timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)_clock
+}
 
 # Repair slew, then setup, then hold
 # Slew is repaired to 10% inside its limit, since the nets that the ECO routes again are the only
@@ -71,6 +78,7 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 # Legalise the new and resized cells around the others
 # Unchanged cells are locked, so that the legaliser moves only what the ECO added, resized or moved.
 set locked {}
+source $::env(SCL_FLOW)/clock_eco.tcl
 set gate_boxes [sram_gate_boxes 2.0]
 foreach inst [$block getInsts] {
     set name [$inst getName]

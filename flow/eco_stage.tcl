@@ -1,7 +1,7 @@
 # Routed-database ECO
 
 # The ECO reads the routed database that SCL_ECO_DB names and the parasitics extracted from it
-# in a session of its own, and writes the routed database that the fill step reads.
+# in a session of its own, and writes the routed database that SCL_ECO_OUT names.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SCL_ECO_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -22,12 +22,14 @@ set ::clock_tree_built 1
 source $::env(SCL_FUNC_SDC)
 set_propagated_clock [all_clocks]
 sram_clock_report
-timing_summary 5_2_route_pre_eco
+timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)_routed
 
-# Balance the clk_mem columns and trim the SRAM clock leads, then read the constraints again
+# Balance the clk_mem columns, bring the port branches near the mean and trim the SRAM clock
+# leads, then read the constraints again
 source $::env(SCL_FLOW)/port_clock.tcl
 source $::env(SCL_FLOW)/clock_eco.tcl
 clock_mem_balance 8.0
+port_branch_tune clk_pix 40.0
 sram_gate_tune 50.0
 sram_clock_report
 source $::env(SCL_FUNC_SDC)
@@ -39,5 +41,5 @@ set_propagated_clock [all_clocks]
 set hold_swaps [eco_vt_repair hold 3.0 30.0 6]
 set setup_swaps [eco_vt_repair setup 3.0 15.0 6]
 puts "ECO: $hold_swaps cells slowed for hold, $setup_swaps sped up for setup"
-timing_summary 5_2_route_eco
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)
+orfs_write_db $::env(RESULTS_DIR)/$::env(SCL_ECO_OUT)

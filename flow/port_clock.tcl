@@ -3,11 +3,30 @@
 # Load the clock arrival procedures that the constraints also use
 source /opt/signoff/sdc.tcl
 
-# Return a clock's arrival at a pin in ps at the slow corner, midway between early and late
-proc port_clock_arrival {pin clock} {
+# Return a clock's arrival at a pin in ps, midway between early and late
+proc port_clock_arrival {pin clock {corner slow}} {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrivals $clock slow]} { return "" }
-    return [expr {[dict get $arrivals $clock slow] * 1e12}]
+    if {![dict exists $arrivals $clock $corner]} { return "" }
+    return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+}
+
+# Return the clock's mean register arrival in ps at the slow and the fast corner
+proc port_clock_means {clock} {
+    sta::worst_slack_cmd max
+    set means [lindex [::clock_arrival::measure $clock] 2]
+    return [list [expr {[dict get $means slow] * 1e12}] [expr {[dict get $means fast] * 1e12}]]
+}
+
+# Return a pin's offset from the mean at the corner where it lies further off
+proc port_clock_offset {pin clock means} {
+    set worst ""
+    foreach corner {slow fast} mean $means {
+        set arrival [port_clock_arrival $pin $clock $corner]
+        if {$arrival eq ""} { return "" }
+        set offset [expr {$arrival - $mean}]
+        if {$worst eq "" || abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
 }
 
 # List the clock pins of the registers that an input port reaches or that reach an output port
@@ -54,8 +73,8 @@ proc port_clock_gate {net} {
     return ""
 }
 
-# List the register leaves of the tree, each with its gate, mean register arrival and sinks
-proc port_clock_leaves {clock} {
+# List the register leaves of the tree, each with its gate, mean register offset and sinks
+proc port_clock_leaves {clock means} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         if {![string match clknet_* [$net getName]]} continue
@@ -66,9 +85,9 @@ proc port_clock_leaves {clock} {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
             if {![$master isSequential] || [string match ICG* [$master getName]] || [$iterm getMTerm] eq "NULL"} { set leaf 0; break }
-            set arrival [port_clock_arrival [get_pins [[$iterm getInst] getName]/CLK] $clock]
-            if {$arrival eq ""} { set leaf 0; break }
-            set total [expr {$total + $arrival}]
+            set offset [port_clock_offset [get_pins [[$iterm getInst] getName]/CLK] $clock $means]
+            if {$offset eq ""} { set leaf 0; break }
+            set total [expr {$total + $offset}]
             lappend sinks [$iterm getInst]
         }
         if {!$leaf || ![llength $sinks]} continue
@@ -79,22 +98,24 @@ proc port_clock_leaves {clock} {
 
 # Move the port registers that lie too far from the clock's mean arrival to a nearby leaf
 # The budgets at the ports count from the mean arrival of the clock's registers, and sign-off
-# holds each port register within 5% of the period of it. A register moves only to a leaf behind
+# holds each port register within 5% of the period of it at every corner. Offsets are judged at
+# the slow and the fast corner, since a branch that stayed inside the limit at the slow corner
+# lay 3 ps outside it at the fast one. A register moves only to a leaf behind
 # the same clock gate, within the reach of one of its registers, whose registers lie within the
 # limit. Where no leaf serves, the whole gated branch moves, if it is no larger than gate_size
 # registers. The update script runs around every change.
 proc port_clock_attach {clock limit reach gate_size update} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
-    sta::worst_slack_cmd max
-    set mean [expr {[dict get [lindex [::clock_arrival::measure $clock] 2] slow] * 1e12}]
-    puts [format "Port clock: %s mean register arrival %.1f ps" $clock $mean]
+    set means [port_clock_means $clock]
+    set mean [lindex $means 0]
+    puts [format "Port clock: %s mean register arrival %.1f ps (slow), %.1f ps (fast)" $clock {*}$means]
     set leaves {}
     set moved 0
     dict for {name pin} [port_clock_registers] {
-        set arrival [port_clock_arrival $pin $clock]
-        if {$arrival eq "" || abs($arrival - $mean) <= $limit} continue
-        if {![llength $leaves]} { set leaves [port_clock_leaves $clock] }
+        set offset [port_clock_offset $pin $clock $means]
+        if {$offset eq "" || abs($offset) <= $limit} continue
+        if {![llength $leaves]} { set leaves [port_clock_leaves $clock $means] }
         set register [sta::sta_to_db_inst [$pin instance]]
         set iterm [$register findITerm CLK]
         set current [$iterm getNet]
@@ -103,17 +124,17 @@ proc port_clock_attach {clock limit reach gate_size update} {
 
         # Choose the leaf whose registers come nearest the mean, within the reach
         set best ""
-        set best_cost [expr {abs($arrival - $mean)}]
+        set best_cost [expr {abs($offset)}]
         foreach leaf $leaves {
-            lassign $leaf net leaf_gate leaf_arrival sinks
+            lassign $leaf net leaf_gate leaf_offset sinks
             if {$net eq $current || $leaf_gate ne $gate} continue
             set distance 1e30
             foreach sink $sinks {
                 lassign [$sink getLocation] sx sy
                 set distance [expr {min($distance, (abs($sx - $x) + abs($sy - $y)) / double($micron))}]
             }
-            if {$distance > $reach || abs($leaf_arrival - $mean) > $limit} continue
-            set cost [expr {abs($leaf_arrival - $mean) + 0.2 * $distance}]
+            if {$distance > $reach || abs($leaf_offset) > $limit} continue
+            set cost [expr {abs($leaf_offset) + 0.2 * $distance}]
             if {$cost < $best_cost} {
                 set best_cost $cost
                 set best $net
@@ -126,20 +147,24 @@ proc port_clock_attach {clock limit reach gate_size update} {
             uplevel #0 [lindex $update 1]
             sta::worst_slack_cmd max
             incr moved
-            set now [port_clock_arrival $pin $clock]
-            puts [format "Port clock: %s at %.1f ps moved from %s to %s, now %.1f ps" \
-                $name $arrival [$current getName] [$best getName] $now]
-            set arrival $now
+            set now [port_clock_offset $pin $clock $means]
+            puts [format "Port clock: %s at %+.1f ps moved from %s to %s, now %+.1f ps" \
+                $name $offset [$current getName] [$best getName] $now]
+            set offset $now
         }
 
         # Note the gate of a register that no leaf brings near enough
-        if {abs($arrival - $mean) > $limit && $gate ne ""} { dict lappend late $gate [list $name $arrival] }
+        if {abs($offset) > $limit && $gate ne ""} { dict lappend late $gate [list $name $offset] }
+        if {abs($offset) > $limit && $gate eq ""} {
+            puts [format "Port clock: %s at %+.1f ps has no leaf within %.0f um inside the limit" $name $offset $reach]
+        }
     }
     puts "Port clock: $moved registers moved"
 
     # Move the gate of each branch that still lies too far off
-    # The branch is aimed 15 ps inside the limit on its own side, so that the registers that it
-    # times against move no more than they must.
+    # The branch is aimed 5 ps inside the limit at the slow corner, where a branch lay 4 ps nearer
+    # the mean than at the fast one, so that the input paths into it lose no more setup than
+    # they must.
     if {[info exists late]} {
         dict for {gate names} $late {
             set registers [llength [port_clock_gate_registers [$block findInst $gate]]]
@@ -148,7 +173,7 @@ proc port_clock_attach {clock limit reach gate_size update} {
                 puts "Port clock: gate $gate left, since it carries over $gate_size registers"
                 continue
             }
-            set target [expr {$mean + ($limit - 15.0) * ([lindex $names 0 1] > $mean ? 1 : -1)}]
+            set target [expr {$mean + ($limit - 5.0) * ([lindex $names 0 1] > 0 ? 1 : -1)}]
             port_clock_gate_attach [$block findInst $gate] $target $reach $update
         }
     }
