@@ -14,7 +14,7 @@ VIEWS = $(BUILD)/discovery_scl
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
-	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-round2
+	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair
 
 all: place
 
@@ -74,7 +74,9 @@ route: global-route
 # and resizes cells and routes again, then swaps threshold flavours only, on a new extraction.
 # The first round also repairs the clock tree. Its repairs read parasitics that have no wires
 # for the new clock nets, so the second round repairs again on an extraction that has them.
-# The last round writes the routed database that the flow's fill step reads.
+# The second round's detailed route moves the wires near the new VSS strap, which left one hold
+# miss of 2.9 ps, and the third round repairs on its extraction. The last round writes the
+# routed database that the flow's fill step reads.
 # A round's detailed route can stop with DRT-1231 on a net that the ECO left alone. It is then
 # run again, from the same database, with that net routed from its guide.
 define eco_round
@@ -103,12 +105,14 @@ endef
 
 eco: route
 	$(call eco_round,1,5_2_route_pre_eco.odb,5_2_route_eco1.odb)
-	$(call eco_round,2,5_2_route_eco1.odb,5_2_route.odb)
+	$(call eco_round,2,5_2_route_eco1.odb,5_2_route_eco2.odb)
+	$(call eco_round,3,5_2_route_eco2.odb,5_2_route.odb)
 	$(ORFS) route
 
-# The second round alone, on a database whose first round has run
-eco-round2:
-	$(call eco_round,2,5_2_route_eco1.odb,5_2_route.odb)
+# The repair rounds alone, on a database whose first round has run
+eco-repair:
+	$(call eco_round,2,5_2_route_eco1.odb,5_2_route_eco2.odb)
+	$(call eco_round,3,5_2_route_eco2.odb,5_2_route.odb)
 	$(ORFS) route
 
 final: eco

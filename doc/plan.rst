@@ -1139,10 +1139,18 @@ hold repair then treats the paths that leave the branch. The skid registers take
 ``pix_data`` with only a few picoseconds of setup slack, which is why their branch is
 aimed only 5 ps inside the limit.
 
-The ECO runs in two rounds, and the second one measures again on an extraction that has
-the first round's wires. Where no tree net brings a gated branch nearer, the
+The ECO runs in three rounds, and each later one measures again on an extraction that has
+the earlier rounds' wires. Where no tree net brings a gated branch nearer, the
 threshold-voltage stage gives the gate and the buffers below it the one flavour that
-brings its worst port register nearest the mean.
+brings its worst port register nearest the mean, and where that is not enough, the
+buffer above the gate joins them.
+
+A chain's first register takes ``scan_in``, so it is a port register too. Chain 0 began
+at ``band[2].write_enable_b``, whose leaf hangs 138 um from its tree driver at the
+die's north-east corner and came 115 ps after the mean. The ECO therefore moves the
+nearest register of the same chain that lies within 30 ps of the mean to the head of the
+chain, and the old head follows it. Only scan inputs change, and the hold repair then
+delays the new scan path into the late register.
 
 Bus clock
 ---------

@@ -56,10 +56,11 @@ supply_top_strap VSS
 source $::env(SCL_FLOW)/sram_clock.tcl
 source $::env(SCL_FLOW)/port_clock.tcl
 port_clock_attach clk_pix 40.0 30.0 200 {{} {}}
+port_scan_head clk_pix 40.0
 timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)_port
 
 # Strengthen the SRAM clock gates, repeat far leaves at their registers and spread delay chains
-# Only the first round changes the tree. The second repairs on an extraction that has its wires.
+# Only the first round changes the tree. Later rounds repair on an extraction that has its wires.
 if {$::env(SCL_ECO_ROUND) == 1} {
     source $::env(SCL_FLOW)/clock_eco.tcl
     sram_gate_resize ICGx4_ASAP7_75t_L
@@ -67,6 +68,45 @@ if {$::env(SCL_ECO_ROUND) == 1} {
     clock_chain_spread 5.0
     timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)_clock
 }
+
+# Split the long wires whose far loads break the slew limit
+# A wire repeater of repair_design drove 127 um to one inverter, whose input read 439 ps of slew
+# on the extraction against the limit of 320 ps, and repair_design, which buffers by its own wire
+# estimate, left it. Each such load gets a buffer halfway along from its driver.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set split 0
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set micron [$block getDbUnitsPerMicron]
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] || [info exists seen($name)]} continue
+    set seen($name) 1
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set buffer [odb::dbInst_create $block $split_master "slew_split_$::env(SCL_ECO_ROUND)_$split"]
+    set split_net [odb::dbNet_create $block "slew_split_net_$::env(SCL_ECO_ROUND)_$split"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    $iterm disconnect
+    $iterm connect $split_net
+    $buffer setLocation [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    incr split
+    puts [format "ECO: %s split halfway from %s, %.1f um away" $name [[$driver getInst] getName] \
+        [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($micron)}]]
+}
+puts "ECO: $split long wires split for slew"
 
 # Repair slew, then setup, then hold
 # Slew is repaired to 10% inside its limit, since the nets that the ECO routes again are the only

@@ -272,3 +272,89 @@ proc port_clock_gate_attach {gate target reach update} {
     puts [format "Port clock: gate %s on %s, its %d registers %.1f ps off the target, before %.1f ps" \
         [$gate getName] [$kept getName] [llength $registers] [expr {[port_clock_mean $registers] - $target}] $start]
 }
+
+# Follow a net through single-load buffers to a scan input
+# Returns the first load on the net and the register whose scan input it reaches, or an empty
+# list where the path branches or ends elsewhere.
+proc port_scan_follow {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set current $iterm
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set inst [$current getInst]
+            if {[[$current getMTerm] getName] eq "SI"} { return [list $iterm $inst] }
+            if {![string match BUF* [[$inst getMaster] getName]]} break
+            set loads {}
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$load isOutputSignal]} { lappend loads $load }
+            }
+            if {[llength $loads] != 1} break
+            set current [lindex $loads 0]
+        }
+    }
+    return {}
+}
+
+# Start each scan chain whose first register lies off the clock's mean at a register near it
+# A chain's first register takes scan_in, so sign-off holds it to the port skew limit. Chain 0
+# began at a register whose leaf came 115 ps after the mean, 138 um from its tree driver. The
+# nearest register of the same chain within the limit moves to the head of the chain, and the
+# old first register follows it. Only scan inputs change, so the function stays as it was, and
+# the hold repair below treats the new scan paths.
+proc port_scan_head {clock limit} {
+    set block [ord::get_db_block]
+    set means [port_clock_means $clock]
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set head [port_scan_follow [$bterm getNet]]
+        if {![llength $head]} continue
+        set first [lindex $head 1]
+        set offset [port_clock_offset [get_pins [$first getName]/CLK] $clock $means]
+        if {$offset eq "" || abs($offset) <= $limit} continue
+        lassign [$first getLocation] first_x first_y
+
+        # Walk the chain for the nearest register inside the limit whose scan output path is its own
+        set best ""
+        set best_distance 1e30
+        set current $first
+        for {set count 0} {$count < 5000} {incr count} {
+            set next [port_scan_follow [[$current findITerm QN] getNet]]
+            if {![llength $next]} break
+            set candidate [lindex $next 1]
+            set onward [port_scan_follow [[$candidate findITerm QN] getNet]]
+            if {[llength $onward] && [[lindex $onward 0] getInst] ne $candidate} {
+                set candidate_offset [port_clock_offset [get_pins [$candidate getName]/CLK] $clock $means]
+                if {$candidate_offset ne "" && abs($candidate_offset) <= $limit - 10.0} {
+                    lassign [$candidate getLocation] x y
+                    set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
+                    if {$distance < $best_distance} {
+                        set best [list $candidate $onward $candidate_offset]
+                        set best_distance $distance
+                    }
+                }
+            }
+            set current $candidate
+        }
+        if {$best eq ""} {
+            puts "Port scan: [$bterm getName] starts at [$first getName], and no register of its chain lies inside the limit"
+            continue
+        }
+
+        # Move the register to the head: the port feeds it, it feeds the old head, and its old
+        # predecessor feeds its old successor
+        lassign $best register onward register_offset
+        set port_net [[$first findITerm SI] getNet]
+        set before_net [[$register findITerm SI] getNet]
+        set register_net [[$register findITerm QN] getNet]
+        set onward_load [lindex $onward 0]
+        [$register findITerm SI] disconnect
+        [$register findITerm SI] connect $port_net
+        [$first findITerm SI] disconnect
+        [$first findITerm SI] connect $register_net
+        $onward_load disconnect
+        $onward_load connect $before_net
+        puts [format "Port scan: %s now starts at %s (%+.1f ps), %.1f um from %s (%+.1f ps)" [$bterm getName] \
+            [$register getName] $register_offset [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
+            [$first getName] $offset]
+    }
+}

@@ -88,13 +88,13 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make reset-xcheck` | the four-state reset simulation in Icarus |
 | `make final` | the clock tree, routing, the ECO, fill and GDS, copied to `build/discovery_scl` |
-| `make eco-round2` | the second ECO round alone, on a database whose first round has run, then fill |
+| `make eco-repair` | the second and third ECO rounds alone, on a database whose first round has run, then fill |
 | `make signoff` | `make final`, then `signoff run` with `--record` and every project check below |
 | `make check-final` | outline, starting utilisation, placed instances and SLVT share of the final database |
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
-| `make eco` | the routed-database ECO on the database saved after detailed routing, in two rounds. Each adds and resizes cells (a VSS strap along the core's top edge, port register clocks, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The second round repairs on an extraction that has the first round's wires. Then fill |
+| `make eco` | the routed-database ECO on the database saved after detailed routing, in three rounds. Each adds and resizes cells (a VSS strap along the core's top edge, port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Then fill |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
 | `make stage-margins` | each stage's worst setup endpoints, less its margin, against the extracted final slack |
 
