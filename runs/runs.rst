@@ -220,3 +220,23 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 (92 of 459 windows); IR 1.53% / 2.21%
      - 43,663 placed cells
      - *The routed ECO's detailed route, clock repairs and IR*
+   * - That database, second routed-ECO round
+     - 1ae6a19
+     - GDS, ``signoff run --record`` (SIGNOFF FAIL: slack, drc)
+     - +4.1
+     - 0
+     - -2.9 fast (1 endpoint)
+     - 0
+     - 28 (M6 bend rule at the new strap's stacks); IR 1.53% / 1.01%
+     - 43,758 placed cells
+     - *Routed ECO rounds two and three*
+   * - That database, third routed-ECO round (database of record)
+     - 21485ba
+     - GDS, ``signoff run --record`` (SIGNOFF PASS)
+     - +11.2
+     - 0
+     - +4.9 fast
+     - 0
+     - 0 (92 of 459 windows); IR 1.53% / 1.01%
+     - 43,784 placed cells
+     - *Routed ECO rounds two and three*

@@ -16,57 +16,52 @@ the design review in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. The block is routed on its final supply grid: attempt D's global-route
-database (flow of commit 6c9ce94) was routed, taken through two rounds of the routed ECO
-(`flow/eco_route.tcl`, the second at commit 29b6e66) and the threshold-voltage ECO with the
-constraints read again on the routed tree (5f8364b), and filled. The whole `signoff` run on
-it gave SIGNOFF FAIL: setup and hold are met in every mode and corner, IR drop and DRC
-pass, and clocks (clock slew, port skew) and electrical (slew at 4 pins) are open. The
-slack, ir and drc checks failed only on pending rows of the committed tree that no longer
-matched a failure, and those rows are removed. The RTL is frozen at commit 549e25b with the outline below. Figures are from that
-sign-off run, recorded in `runs/route_eco.rst`, `runs/signoff.csv` and
-`runs/worst_paths.txt`, unless the run column names another record.
+`signoff` gives SIGNOFF PASS on the database of record, but the block is not signed off. That
+database was not made by one `make signoff` run, and three of the project's own checks fail
+on it (clock report, placed instances, stage margins, listed in `signoff/pending`).
 
-The flow at the head of main differs from the one that made this database. Placement and
-the clock tree take OpenRCX's layer RC, each SRAM clock gate is placed beside its SRAM, and
-the routed ECO brings clk_pix port registers near the clock's mean arrival, resizes the SRAM
-gates, repeats far register leaves, spreads delay chains and runs its detailed route again
-with a net routed from its guide where the router stops with DRT-1231. The threshold-voltage
-ECO then balances the clk_mem columns and trims the SRAM leads. A `make signoff` from a clean
-checkout of ae9b2e9, restarted at the ECO with 3b56cad, reached the end: 0 overflow, 0 router
-violations before and after the ECO, and `signoff` gave SIGNOFF FAIL with 23 checks passed.
-Its clock slew check passes and slew is over at 4 pins, but clk_pix setup misses by 4.2 ps at
-one input path, hold by 15.3 ps at 28 endpoints (FF), whose clock the ECO's leaf repeaters
-moved unseen, and the VSS drop reaches 2.21% at the top of a pin channel. The database of
-record therefore stays attempt D's (`runs/clean_signoff.rst`).
+The database of record comes from a clean checkout in four parts. A `make signoff` of ae9b2e9
+built it up to the routed database, and the first round of the routed ECO ran with 3b56cad
+(`runs/clean_signoff.rst`). The second round ran with 1ae6a19 and the third, then fill and GDS,
+with the flow of 21485ba, each on the database that the part before left
+(`runs/eco_rounds.rst`). The second round added a VSS strap along the core's top edge and
+repaired on an extraction that holds the first round's wires, and the third added the strap's
+missing via pads, started scan chain 0 at a register near the clock's mean and split four long
+wires for slew. `signoff run --record` on the result passed every check that applies. Its
+lock check was not applicable in that scratch folder, and `signoff run --only lock` in the
+checkout passed. Figures are from that run, recorded in `runs/eco_rounds.rst`,
+`runs/signoff.csv` and `runs/worst_paths.txt`, unless the run column names another record.
+The RTL is frozen at commit 549e25b with the outline below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +6.5 ps, TNS 0 (func SS) | runs/worst_paths.txt |
-| memory clock | 1,000 ps | clk_mem setup +149.0 ps (func SS) | runs/worst_paths.txt |
-| fabric clock | 2,500 ps | clk_ahb setup +716.6 ps (func SS) | runs/worst_paths.txt |
-| hold | 8 ps uncertainty, every mode and corner | +3.9 ps (FF, both modes) | runs/worst_paths.txt |
-| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations, 0 DRC markers (92 of 459 windows) | runs/route_eco.rst |
-| IR drop | at most 2% a rail | VDD 1.66%, VSS 1.85% | runs/route_eco.rst |
-| power | reported | 59.26 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
-| clock slew | 60 ps at clock pins (sign-off) | 276 of 8,257 clock pins over, worst 164.4 ps (TT) | runs/route_eco.rst |
-| clock slew, clean run of head | 60 ps at clock pins (sign-off) | 0 of 8,257 clock pins over (TT), with clk_pix hold -15.3 ps at 28 endpoints (FF) | runs/clean_signoff.rst |
-| SRAM clock lead | 40 to 60 ps | 42.3 to 148.7 ps, 5 of 12 within | runs/route_eco.rst |
-| clk_mem columns | balanced within 10 ps | 15.2 ps (slow), 14.9 ps (fast) | runs/route_eco.rst |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +11.2 ps, TNS 0 (func SS) | runs/worst_paths.txt |
+| memory clock | 1,000 ps | clk_mem setup +174.8 ps (func SS) | runs/worst_paths.txt |
+| fabric clock | 2,500 ps | clk_ahb setup +702.6 ps (func SS) | runs/worst_paths.txt |
+| hold | 8 ps uncertainty, every mode and corner | +4.9 ps (FF, both modes) | runs/worst_paths.txt |
+| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations after each ECO round, 0 DRC markers (92 of 459 windows) | runs/eco_rounds.rst |
+| IR drop | at most 2% a rail | VDD 1.53%, VSS 1.01% | runs/eco_rounds.rst |
+| power | reported | 59.17 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
+| clock slew | 60 ps at clock pins (sign-off) | 52.4 ps worst of 8,257 clock pins (TT) | runs/eco_rounds.rst |
+| port skew | 5% of the period from the mean (sign-off) | clk_pix 41.5 ps worst against 46.3 ps (FF), clk_mem and clk_ahb within their limits | runs/eco_rounds.rst |
+| SRAM clock lead | 40 to 60 ps | 14.8 to 79.7 ps, 4 of 12 within | runs/eco_rounds.rst |
+| clk_mem columns | balanced within 10 ps | 11.7 ps (slow), 11.3 ps (fast) | runs/eco_rounds.rst |
+| clk_pix register spread | 60 ps (project clock report) | 187.2 ps (slow), 134.2 ps (fast) | runs/eco_rounds.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
 | latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
-| placed instances | about 50,000 | 43,609 cells without fill, decap and taps (50,703 with the 7,094 taps) and 12 SRAMs | runs/route_eco.rst |
-| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/route_eco.rst |
-| SLVT share | at most 28% of cells | 5.5% | runs/route_eco.rst |
-| scan | eight chains flushed on the final netlist | all eight pass | runs/route_eco.rst |
+| placed instances | about 50,000 | 43,784 cells without fill, decap and taps, and 12 SRAMs | runs/eco_rounds.rst |
+| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/eco_rounds.rst |
+| SLVT share | at most 28% of cells | 5.6% | runs/eco_rounds.rst |
+| scan | eight chains flushed on the final netlist | all eight pass | runs/eco_rounds.rst |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
-| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | met on the clean run, the first placed and routed with the OpenRCX layer RC: R equal, C within 2.6% at both corners | runs/clean_flow.rst |
-| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 833.8, 105.7 and 88.1 ps | runs/route_eco.rst |
+| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | R equal, C within 1.9% at both corners, on the database of record | runs/eco_rounds.rst |
+| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 811.1, 113.6 and 53.0 ps | runs/eco_rounds.rst |
 
-What stays open is listed in `signoff/pending`. `make signoff` has been run from a clean
-checkout to the end once, in two parts of two commits, in 6 h 5 min on 12 threads
-(`runs/clean_signoff.rst`).
+What stays open is listed in `signoff/pending`. `make signoff` with the first ECO round
+alone ran from a clean checkout to the end once, in two parts of two commits, in 6 h 5 min on
+12 threads (`runs/clean_signoff.rst`). The second and third rounds took about 55 minutes
+each, so a full run now takes about 8 hours, and none has been made.
 
 ## Building and testing
 
