@@ -12,6 +12,10 @@ RESULTS = $(WORK)/results/asap7/discovery_scl/base
 LOGS = $(WORK)/logs/asap7/discovery_scl/base
 VIEWS = $(BUILD)/discovery_scl
 
+# Give each unchanged source its last build's date back, before any rule compares dates
+# A new checkout dates every file anew, and the flow's stages would all run again.
+SOURCE_DATES := $(shell bash scripts/source_dates.sh $(BUILD))
+
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
 	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair

@@ -97,7 +97,10 @@ Each project check has a test that makes it fail on a bad input: `make check-scr
 `make scan-flush-test`, `make reset-xcheck-test`, `make check-floorplan-test` and
 `make flow-checks-test`.
 
-Results go to `build/`, which can be a link to a cache folder.
+Results go to `build/`, which can be a link to a cache folder. Each `make` first gives every
+source under `rtl`, `flow` and `constraints`, and `design.json`, whose content the last build in
+that folder read, that build's date again (`scripts/source_dates.sh`), so a new checkout reruns
+only the flow stages whose inputs changed.
 
 ## Tools
 
