@@ -78,18 +78,27 @@ route: global-route
 # and resizes cells and routes again, then swaps threshold flavours only, on a new extraction.
 # The first round also repairs the clock tree. Its repairs read parasitics that have no wires
 # for the new clock nets, so the second round repairs again on an extraction that has them.
-# The second round's detailed route moves the wires near the new VSS strap, which left one hold
-# miss of 2.9 ps, and the third round repairs on its extraction. The last round writes the
-# routed database that the flow's fill step reads.
+# The last round writes the routed database that the flow's fill step reads.
+# Each round lists what it left for the next (eco_stage.tcl). A round whose predecessor left
+# nothing is passed over, and its input becomes its output, which saves a detailed route of about
+# 45 minutes. The third round mended a hold miss of 2.9 ps that the second round's detailed route
+# left, in the run of runs/eco_rounds.rst.
 # A round's detailed route can stop with DRT-1231 on a net that the ECO left alone. It is then
 # run again, from the same database, with that net routed from its guide.
 define eco_round
+	set -e; rm -f $(RESULTS)/5_2_route_eco$(1)_open.txt; \
+	if [ $(1) -gt 1 ] && [ "$$(cat $(RESULTS)/5_2_route_eco$$(($(1) - 1))_open.txt)" = clean ]; then \
+		echo "eco: round $(1) passed over, since round $$(($(1) - 1)) left nothing to mend"; \
+		cp $(RESULTS)/$(2) $(RESULTS)/$(3); \
+		echo clean > $(RESULTS)/5_2_route_eco$(1)_open.txt; \
+		exit 0; \
+	fi; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract_start \
-		SCL_EXTRACT_DB=$(2) SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef
-	rm -f $(RESULTS)/5_2_route_eco_reroute.txt
+		SCL_EXTRACT_DB=$(2) SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef; \
+	rm -f $(RESULTS)/5_2_route_eco_reroute.txt; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_route \
 		SCL_ECO_ROUND=$(1) SCL_ECO_DB=$(2) SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef \
-		SCL_ECO_OUT=5_2_route_eco$(1)_placed.odb
+		SCL_ECO_OUT=5_2_route_eco$(1)_placed.odb; \
 	for attempt in 1 2 3 4; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_detail_route \
 			SCL_ECO_DB=5_2_route_eco$(1)_placed.odb SCL_ECO_OUT=5_2_route_eco$(1)_routed.odb && break; \
@@ -99,9 +108,9 @@ define eco_round
 		test -s $(BUILD)/eco_reroute_pins.txt -a $$attempt -lt 4 || exit 1; \
 		echo "eco: round $(1), attempt $$attempt stopped with DRT-1231, routing again with these nets from their guides:"; \
 		cat $(BUILD)/eco_reroute_pins.txt | tee -a $(RESULTS)/5_2_route_eco_reroute.txt; \
-	done
+	done; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract \
-		SCL_EXTRACT_DB=5_2_route_eco$(1)_routed.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_routed.spef
+		SCL_EXTRACT_DB=5_2_route_eco$(1)_routed.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_routed.spef; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_vt \
 		SCL_ECO_ROUND=$(1) SCL_ECO_DB=5_2_route_eco$(1)_routed.odb SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco$(1)_routed.spef \
 		SCL_ECO_OUT=$(3)
@@ -263,17 +272,21 @@ ci:
 	@echo "ci: 6 passed, 0 failed"
 
 # Sign-off: the command and the project's own checks on the final layout
-# Every check runs even when an earlier one fails, and the summary names those that failed.
+# Every check runs even when an earlier one fails, and the summary names those that failed. The
+# project checks run one after another beside the command, which takes six processes, and its
+# output follows theirs.
 SIGNOFF_CHECKS = check-final clock-report scan-flush reset-xcheck check-floorplan worst-paths \
 	flow-correlation stage-margins check-scripts-test scan-flush-test reset-xcheck-test \
 	check-floorplan-test flow-checks-test
 
 signoff-run:
-	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --record || failed="$$failed signoff"; \
+	failed=""; mkdir -p $(BUILD); \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record > $(BUILD)/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(BUILD)/signoff_run.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and $(words $(SIGNOFF_CHECKS)) project checks passed"
 

@@ -50,6 +50,7 @@ export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SCL_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SCL_FLOW)/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62

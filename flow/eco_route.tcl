@@ -47,7 +47,9 @@ foreach net [$block getNets] {
 # Route every change below incrementally
 global_route -start_incremental
 
-# Add a VSS strap along the core's top edge
+# Add a VSS strap along the core's top edge, or what it lacks
+# The power grid stage adds the strap now, and this adds nothing to its databases. It stays for
+# databases made before, whose strap came from the ECO.
 source $::env(SCL_FLOW)/power_eco.tcl
 supply_top_strap VSS
 

@@ -78,18 +78,18 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 |---|---|
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, mutants and coverage through `signoff` |
-| `make place` | synthesis, scan replacement, floorplan, power grid, global and detailed placement |
+| `make place` | synthesis, scan replacement, floorplan, power grid (with a VSS strap on M8 along the core's top edge), global and detailed placement |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make reset-xcheck` | the four-state reset simulation in Icarus |
 | `make final` | the clock tree, routing, the ECO, fill and GDS, copied to `build/discovery_scl` |
 | `make eco-repair` | the second and third ECO rounds alone, on a database whose first round has run, then fill |
-| `make signoff` | `make final`, then `signoff run` with `--record` and every project check below |
+| `make signoff` | `make final`, then `signoff run` with `--record` and, beside it, every project check below |
 | `make check-final` | outline, starting utilisation, placed instances and SLVT share of the final database |
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
-| `make eco` | the routed-database ECO on the database saved after detailed routing, in three rounds. Each adds and resizes cells (a VSS strap along the core's top edge, port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Then fill |
+| `make eco` | the routed-database ECO on the database saved after detailed routing, in up to three rounds. Each adds and resizes cells (port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Each round lists the misses, slew violators and far port registers that it left, and a round whose predecessor left none is passed over. Then fill |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
 | `make stage-margins` | each stage's worst setup endpoints, less its margin, against the extracted final slack |
 
