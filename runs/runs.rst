@@ -240,3 +240,23 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 (92 of 459 windows); IR 1.53% / 1.01%
      - 43,784 placed cells
      - *Routed ECO rounds two and three*
+   * - Clock layer range probes at global route (M4 to M7, M5 to M7)
+     - f923478 (clock tree), probe scripts outside the flow
+     - global route, no repair
+     - not compared
+     - not compared
+     - not compared
+     - reported only in the router's log
+     - not routed
+     - no change
+     - *Clock targets: where the misses come from*
+   * - SRAM gate tap buffers at the clock tree and global route
+     - f923478 with the probe's change, not kept
+     - clock tree; global route stopped during the SRAM gate choice
+     - +47.3 at the clock tree (+30.9 without)
+     - 0
+     - +12.8 at the clock tree (+15.9 without)
+     - not compared
+     - not routed
+     - 46,535 instances at the clock tree
+     - *Clock targets: where the misses come from*

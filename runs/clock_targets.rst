@@ -1,0 +1,126 @@
+=====================================
+Clock targets: where the misses come from
+=====================================
+
+The database of record (*Routed ECO rounds two and three*) passes sign-off but misses three
+clock targets of the project's clock report: the clk_pix register spread (187.2 ps at the slow
+corner against 60 ps), the SRAM clock leads (4 of 12 within 40 to 60 ps) and the clk_mem column
+balance (11.7 ps slow, 11.3 ps fast, against 10 ps). This record measures where each miss comes
+from. All figures are in ps at the slow corner unless the fast one is named. Each probe ran in a
+scratch folder of its own with scripts that are not part of the flow; what they read is named
+with each table.
+
+clk_mem columns
+===============
+
+Read on the final database of record and its extraction, with the column tree's six trunk and
+spine buffers swapped in the timing graph only (the wires stay as extracted):
+
+.. list-table:: Mean column arrivals, west less east
+   :header-rows: 1
+
+   * - Column tree buffers
+     - slow
+     - fast
+   * - as signed off (west trunks and spine RVT, east trunk 2 SLVT)
+     - +11.7
+     - -11.3
+   * - all LVT
+     - -29.3
+     - -26.1
+   * - all LVT, west spine BUFx4
+     - +3.8
+     - -12.2
+   * - all LVT, west spine BUFx3
+     - +9.9
+     - -11.1
+   * - all LVT, west trunk 1 BUFx4
+     - -12.6
+     - -20.1
+
+With one flavour throughout, the east column comes 26 to 29 ps after the west at both corners,
+so the gap is made by wires, not cells. Along the trunks (all LVT), 14.6 ps of it (14.5 ps
+fast) lies between the root buffer's output and the first trunk buffers' inputs, 3.9 ps between
+the first and second trunk buffers and 1.8 ps before the spine. The root net is routed over
+165 um (86 um on M4, 50 um on M5, 28 um on M6) for branches of 56 and 58 um, and the east
+trunk's first net runs 55 um on M4 where the west one runs 42 um on M6.
+
+A slower flavour or a smaller buffer on the early side adds 2.4 to 2.8 times as much delay at
+the slow corner as at the fast one, so no swap closes a gap that is the same at both corners:
+the ECO's flavour balance overshot to +11.7 at the slow corner while the fast one stayed at
+-11.3. Before detailed routing the columns were balanced: on the global route of the clean run
+of this flow (before any repair), west less east read -2.5 (slow) and -1.8 (fast). The gap is
+the detailed router's choice of layers for the trunk nets.
+
+The global router's clock layer range was tried on the same clock tree database (the clean
+run of f923478), with global routing alone and no repair:
+
+.. list-table:: Global route with a clock layer range
+   :header-rows: 1
+
+   * - Clock layers
+     - clk_pix registers, 0, 50 and 100%
+     - columns, west less east, slow / fast
+     - global route
+   * - as the flow (M2 to M7)
+     - 341.3, 395.9, 528.3
+     - -2.5 / -1.8
+     - 728 s
+   * - M4 to M7
+     - the same to 0.1 ps
+     - -2.5 / -1.8
+     - 754 s
+   * - M5 to M7
+     - 346.1, 404.7, 587.2
+     - +9.3 / +7.9
+     - 1,028 s
+
+M4 to M7 changed nothing, and M5 to M7 made the register spread 59 ps wider, so the layer range
+is left as it is. What is left for the columns is to fix the trunk nets' layers or width after
+the global route, so that the detailed router keeps the balance that the global route had.
+
+clk_pix register spread
+=======================
+
+Read on the final database of record: the registers' arrivals grouped by the clock gate above
+them. Within a gated branch they mostly lie within 15 ps of each other, but the branches' means
+run from 310.4 ps (``u_axial.u_gate_stage_2``, 256 registers) to 446.3 ps
+(``u_window.assembly_slot[3]``, 20 registers); the ungated registers average 397.3 ps. The 1%
+and 99% points of all 7,050 registers are 306.2 and 436.7 ps. The spread is present before any
+repair: on the clean run's global route it is 187.0 ps (341.3 to 528.3 ps). So it is a matter
+of balancing the gated branches against each other, which the tree builder does not do.
+
+SRAM clock leads
+================
+
+The SRAM gates are hung on tree nets after the tree (placement estimate) and again after the
+global route. In the clean run of ae9b2e9 (runs/clean_flow.rst), each gate's lead right after
+its own choice in the second sweep at global route lay within 37.5 to 52.9 ps, but read once
+every gate had chosen, the leads ran from -39.5 to 71.6 ps: each later choice moved the arrival
+at the registers on the nets chosen before, and one SRAM's registers came 64 ps earlier between
+the two readings.
+
+A tap buffer for each SRAM gate was tried on the same clock tree stage (a BUFx8 beside the
+chosen net's driver, feeding the wire to the gate), so that a gate adds one input pin to the
+tree net and not its wire. A trim of each tap buffer's size and flavour was written too but
+was not reached in either probe. At the clock tree stage, with the placement estimate, it left leads of 36.3 to
+63.8 ps (8 of 12 within the window, against 10 of 12 without it). At global route it did not
+steady them: while the gates before it were hung, the mean arrival at the registers of
+``u_inter_band2`` moved from 479.5 to 426.0 ps and that at ``u_line1_band0``'s from 369.2 to
+401.8 ps. The likely cause, not traced net by net, is that each incremental global route takes
+a tree net that gained a pin and routes it again. The leads after the second sweep ran from 4.7 to 55.5 ps for the first six SRAMs,
+when the probe was stopped. The change was not kept. A lead that holds
+needs the tree nets' routes left alone once the gates are on them, or a choice made on the
+routed database, where the ECO's threshold trim already works.
+
+What follows from these probes
+==============================
+
+- clk_mem: keep the balance that the global route has by fixing the trunk nets' routes (layer
+  or width) before detailed routing, rather than swapping flavours afterwards.
+- clk_pix spread: balance the gated branches against one another after the tree, with the same
+  net choice that the SRAM gates use, judged at global route.
+- SRAM leads: choose the nets on a routed or fixed tree, or trim each lead with delay that scales
+  like a wire.
+
+None of these is in the flow yet, and the three items stay open in ``signoff/pending``.
