@@ -246,7 +246,7 @@ area; the twelve SRAMs add 16,854 um2.
      - not compared
      - not compared
      - not compared
-     - reported only in the router's log
+     - 0 in all three
      - not routed
      - no change
      - *Clock targets: where the misses come from*
