@@ -186,8 +186,11 @@ flow-correlation: tech
 		SCL_CORRELATION_TABLE=$(BUILD)/flow_correlation.tsv
 	python3 scripts/flow_correlation.py $(BUILD)/flow_correlation.tsv
 
-# The placement tables come from the flow's own hooks, the others from each stage's database.
+# Each table comes from its stage's database and lists every endpoint, so that the final table's
+# worst endpoints are all found in it. The placement table reads the clocks as ideal, as placement did.
 stage-margins: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=3_5_place_dp_endpoint_slack \
+		SCL_STAGE=3_5_place_dp SCL_PARASITICS=placement
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=4_cts_endpoint_slack \
 		SCL_STAGE=4_cts SCL_PARASITICS=placement
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=5_1_grt_endpoint_slack \

@@ -72,23 +72,30 @@ if {$parasitics eq "spef"} {
     estimate_parasitics -placement
 }
 
-# Read the function mode on the built tree
+# Read the function mode, on the built tree after the clock tree stage
 # The parasitics come first, so that the port budgets count from the registers' clock arrival.
-set ::clock_tree_built 1
-read_sdc $constraints
-set_propagated_clock [all_clocks]
+# Before the tree the clocks stay ideal, as the flow's placement saw them.
+if {$key eq "place"} {
+    read_sdc $constraints
+} else {
+    set ::clock_tree_built 1
+    read_sdc $constraints
+    set_propagated_clock [all_clocks]
+}
 
 # Hold the test ports low, as sign-off's function mode does
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Write the 200 worst setup endpoints of every clock at every corner
+# Write every setup endpoint of every clock at every corner
+# The final table's worst endpoints are looked up in each stage's table, and a stage that listed
+# only its own 200 worst missed 137 of the 200 worst extracted clk_pix endpoints at placement.
 set channel [open $table.part w]
 puts $channel "stage\tcorner\tclock\tendpoint\tslack_ps\tless_margin_ps"
 foreach corner [sta::scenes] {
     foreach clock [all_clocks] {
         set paths [find_timing_paths -path_group [get_name $clock] -scenes $corner \
-            -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+            -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
         if {![llength $paths]} {
             puts stderr "stage_endpoint_slack: FAIL: no setup path for $corner [get_name $clock]"
             exit 1

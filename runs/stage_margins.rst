@@ -1,0 +1,52 @@
+=====================================
+Stage margins on the database of record
+=====================================
+
+The specification asks that, on the final run, no stage's slack less its margin be more
+optimistic than the extracted slack by over 20 ps at the 200 worst endpoints, and the margins
+are handed on to the next blocks. ``make stage-margins`` compares each stage's table with the
+final one at the 200 worst extracted endpoints of each clock and corner. Until now each stage
+listed only its own 200 worst endpoints, so an extracted endpoint missing from a stage's table
+could only be bounded, and at placement 137 of the 200 worst clk_pix endpoints at the slow
+corner were missing.
+
+Every table now lists every endpoint (18,776 a corner), and the placement table is read from
+the placed database with ideal clocks, like the others from their own databases. On the
+database of record (its stages from the clean run of ae9b2e9, its final layout after three ECO
+rounds), with all margins at zero::
+
+    3_5_place_dp   slow   clk_pix       0     200    +671.1   198        0
+    4_cts          slow   clk_pix       0     200    +682.3   127        0
+    5_1_grt        slow   clk_pix       0     200    +681.3    81        0
+    5_1_grt        slow   clk_ahb       0     200     +52.1    55        0
+    5_1_grt        slow   clk_mem       0     200      +4.6     0        0
+    stage_margins: 5_1_grt: the grt margin must be at least 661.3 ps to clear the endpoints that it lists
+
+No endpoint is unlisted now. The 681.3 ps at every stage is one endpoint,
+``u_window.line_write_word[5]/SI``, the new head of scan chain 0 that the third ECO round made
+after global route, whose scan path and its hold buffers no stage had. Without it, the worst
+clk_pix differences at the slow corner are:
+
+.. list-table:: Worst stage slack less extracted slack, clk_pix, slow corner, without the new scan head
+   :header-rows: 1
+
+   * - Stage
+     - Worst
+     - Where
+   * - placement
+     - +430.8
+     - the skid registers' input paths from ``pix_data``, whose budgets count from the clock's
+       mean arrival once the tree is built
+   * - clock tree
+     - +312.6
+     - the same skid input paths
+   * - global route
+     - +71.8
+     - ``band[2].data_b[53]``, then the skid input paths at +57.6 to +66.9
+
+The place stage's worst over all clocks is a clk_ahb scan input (``u_regs.status_q[10]``,
++831.1), which has 1,451.6 ps of extracted slack. Margins taken from these figures would be
+about 810, 660 and 660 ps, which say nothing useful to the next blocks. Two things come first:
+the scan chain heads must be chosen before global route, so that no path appears after it, and
+the port budgets of the skid inputs must be judged at the stages where the tree exists. The
+margins stay at zero and the check stays open in ``signoff/pending``.

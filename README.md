@@ -91,7 +91,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
 | `make eco` | the routed-database ECO on the database saved after detailed routing, in up to three rounds. Each adds and resizes cells (port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Each round lists the misses, slew violators and far port registers that it left, and a round whose predecessor left none is passed over. Then fill |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
-| `make stage-margins` | each stage's worst setup endpoints, less its margin, against the extracted final slack |
+| `make stage-margins` | every setup endpoint of the placement, clock tree and global route databases, less the stage's margin, against the extracted slack at the final layout's 200 worst endpoints of each clock and corner |
 
 Each project check has a test that makes it fail on a bad input: `make check-scripts-test`,
 `make scan-flush-test`, `make reset-xcheck-test`, `make check-floorplan-test` and
