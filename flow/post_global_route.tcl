@@ -16,6 +16,23 @@ timing_summary 5_1_grt_routed
 # its arrival is measured.
 sram_clock_attach 50.0 500.0 2 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
 
+# Bring the clk_pix port registers near the clock's mean arrival, and start each scan chain near it
+# With the port registers left for the routed ECO, the skid registers lay 62 to 67 ps after the
+# mean at global route, the zero minimum delay at pix_data took up to 12 hold buffers a bit, and
+# the legaliser spread 124 cells up to 80 um from the full top rows, which cost 893 ps of setup.
+# A chain head chosen after global route also made a scan path that no stage had timed.
+source $::env(SCL_FLOW)/port_clock.tcl
+port_clock_attach clk_pix 40.0 30.0 200 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+global_route -start_incremental
+port_scan_head clk_pix 40.0
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+# Read the constraints again, so that the port budgets count from the routed tree's mean
+set ::clock_tree_built 1
+source $::env(SCL_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
 # Estimate from placement once before the global-route estimate
 # Without it, the repair after a connection changed between incremental routes stopped with
 # EST-0104 (inconsistent parasitics state).
@@ -45,14 +62,17 @@ repair_timing_helper
 legalise_repairs
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-# Repair hold again where legalisation undid it
+# Repair setup and hold again where legalisation undid them
 # In one run the legaliser moved 32 repair cells by up to 36 um after timing repair, and hold at
-# the fast corner fell from +10 ps to -11.1 ps at 12 endpoints.
+# the fast corner fell from +10 ps to -11.1 ps at 12 endpoints. In another its second attempt
+# moved hold buffers up to 80 um, and setup fell to -868 ps with hold still met.
 estimate_parasitics -global_routing
+set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "Hold after legalisation: %.1f ps" $hold_slack]
-if {$hold_slack < 0} {
+puts [format "After legalisation: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
+    if {$setup_slack < 0} { repair_timing_helper -setup }
     repair_timing_helper -hold
     legalise_repairs
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
