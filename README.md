@@ -44,9 +44,9 @@ The RTL is frozen at commit 549e25b with the outline below.
 | power | reported | 59.17 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
 | clock slew | 60 ps at clock pins (sign-off) | 52.4 ps worst of 8,257 clock pins (TT) | runs/eco_rounds.rst |
 | port skew | 5% of the period from the mean (sign-off) | clk_pix 41.5 ps worst against 46.3 ps (FF), clk_mem and clk_ahb within their limits | runs/eco_rounds.rst |
-| SRAM clock lead | 40 to 60 ps | 14.8 to 79.7 ps, 4 of 12 within | runs/eco_rounds.rst |
-| clk_mem columns | balanced within 10 ps | 11.7 ps (slow), 11.3 ps (fast) | runs/eco_rounds.rst |
-| clk_pix register spread | 60 ps (project clock report) | 187.2 ps (slow), 134.2 ps (fast) | runs/eco_rounds.rst |
+| SRAM clock lead | 40 to 60 ps | 14.8 to 79.7 ps, 4 of 12 within | runs/eco_rounds.rst, runs/clock_targets.rst |
+| clk_mem columns | balanced within 10 ps | 11.7 ps (slow), 11.3 ps (fast) | runs/eco_rounds.rst, runs/clock_targets.rst |
+| clk_pix register spread | 60 ps (project clock report) | 187.2 ps (slow), 134.2 ps (fast) | runs/eco_rounds.rst, runs/clock_targets.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
 | latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
 | placed instances | about 50,000 | 43,784 cells without fill, decap and taps, and 12 SRAMs | runs/eco_rounds.rst |
@@ -56,12 +56,17 @@ The RTL is frozen at commit 549e25b with the outline below.
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
 | flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | R equal, C within 1.9% at both corners, on the database of record | runs/eco_rounds.rst |
-| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 811.1, 113.6 and 53.0 ps | runs/eco_rounds.rst |
+| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and with every endpoint listed place, cts and grt would need 811.1, 662.3 and 661.3 ps, most of it from a scan path that the ECO made after global route | runs/stage_margins.rst |
 
 What stays open is listed in `signoff/pending`. `make signoff` with the first ECO round
 alone ran from a clean checkout to the end once, in two parts of two commits, in 6 h 5 min on
-12 threads (`runs/clean_signoff.rst`). The second and third rounds took about 55 minutes
-each, so a full run now takes about 8 hours, and none has been made.
+12 threads (`runs/clean_signoff.rst`). Since f923478 the VSS strap comes from the power grid
+stage and an ECO round with nothing to mend is passed over. A clean run of f923478 on 14
+threads reached global route in 2 h 18 min, where the legaliser spread the hold buffers of the
+pixel inputs and setup fell to -868 ps, and it was stopped (`runs/clean_run_f923478.rst`).
+The global route stage now places the port registers and scan chain heads before any repair,
+and repairs setup as well as hold after legalisation. The clock targets' causes are measured in
+`runs/clock_targets.rst`, and the stage margins' in `runs/stage_margins.rst`.
 
 ## Building and testing
 
