@@ -260,3 +260,13 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - 46,535 instances at the clock tree
      - *Clock targets: where the misses come from*
+   * - Clean run of f923478 (strap at the power grid stage)
+     - f923478
+     - global route; stopped in detailed routing
+     - -868.1 (global route, after legalisation)
+     - -5,276.4
+     - +9.8 (fast +0.1), 1,481 hold buffers
+     - 0
+     - not routed
+     - 49,935 instances
+     - *Clean run of f923478*
