@@ -60,4 +60,55 @@ The fix, judged at global route
 
 The global route stage now moves the port registers and gated branches near the clock's mean
 with the ECO's procedure, starts each scan chain near the mean, and reads the constraints again
-before any repair.
+before any repair. After legalisation it repairs setup as well as hold when either is broken
+(6ada1ba). The stage ran on this run's clock tree database in a scratch folder, on 4 threads
+(2 h 7 min):
+
+- three port registers moved to leaves nearer the mean (``pix_ready``, the two skid valid
+  registers), and the clock gate of ``band[0].u_capture_b`` moved to another tree net, from
+  51.2 to 2.5 ps off its target;
+- scan chain 0 now starts at ``line_write_word[5]`` (-3.7 ps) instead of
+  ``band[2].write_enable_b`` (+119.0 ps), before global route's repair;
+- the first legalisation again failed on cells at the top rows (52 of them: 27 hold buffers,
+  12 input buffers, ``delaybuf_32_clk_pix`` and ``clkbuf_leaf_6_clk_pix_regs`` among them), and
+  the second moved them up to 37.5 um, which left setup at -8.9 ps and hold at +1.2 ps;
+- the new repair after legalisation took setup back above its margin.
+
+.. list-table:: End of the global route stage, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - clean run of ae9b2e9
+     - clean run of f923478
+     - 6ada1ba on the same tree
+   * - clk_pix setup WNS
+     - -5.1
+     - -868.1
+     - +17.5
+   * - clk_pix setup TNS
+     - -9.2
+     - -5,276.4
+     - 0
+   * - clk_pix hold WNS, fast
+     - +10.0
+     - +0.1
+     - +10.0
+   * - clk_mem, clk_ahb setup
+     - +138.1, +749.8
+     - +130.8, +733.8
+     - +137.8, +740.9
+   * - hold cells (all stages)
+     - not counted
+     - 4,391
+     - 4,324
+   * - SRAM leads within 40 to 60 ps
+     - 3 of 12
+     - 4 of 12
+     - 6 of 12
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+A clean run of 6ada1ba with ``make signoff NUM_CORES=14`` started at 04:38 in a folder of its
+own.

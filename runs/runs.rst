@@ -270,3 +270,13 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - 49,935 instances
      - *Clean run of f923478*
+   * - Global route stage of 6ada1ba on the clock tree of f923478
+     - 6ada1ba (stage alone, 4 threads)
+     - global route and repair
+     - +17.5
+     - 0
+     - +29.7 (fast +10.0)
+     - 0
+     - not routed
+     - 49,868 instances
+     - *Clean run of f923478*
