@@ -1139,17 +1139,20 @@ hold repair then treats the paths that leave the branch. The skid registers take
 ``pix_data`` with only a few picoseconds of setup slack, which is why their branch is
 aimed only 5 ps inside the limit.
 
-The ECO runs in three rounds, and each later one measures again on an extraction that has
-the earlier rounds' wires. Where no tree net brings a gated branch nearer, the
+The global route stage makes the same moves before its repair, on the global-route
+parasitics, so that hold is repaired for the branches as they will stay. The ECO runs in up
+to three rounds, and each later one measures again on an extraction that has the earlier
+rounds' wires. A round is passed over when the one before left no setup or hold miss, no
+slew or capacitance violator and no port register more than 45 ps from the mean. Where no tree net brings a gated branch nearer, the
 threshold-voltage stage gives the gate and the buffers below it the one flavour that
 brings its worst port register nearest the mean, and where that is not enough, the
 buffer above the gate joins them.
 
 A chain's first register takes ``scan_in``, so it is a port register too. Chain 0 began
 at ``band[2].write_enable_b``, whose leaf hangs 138 um from its tree driver at the
-die's north-east corner and came 115 ps after the mean. The ECO therefore moves the
-nearest register of the same chain that lies within 30 ps of the mean to the head of the
-chain, and the old head follows it. Only scan inputs change, and the hold repair then
+die's north-east corner and came 115 ps after the mean. The global route stage, and the
+ECO after it, therefore move the nearest register of the same chain that lies within 30 ps
+of the mean to the head of the chain, and the old head follows it. Only scan inputs change, and the hold repair then
 delays the new scan path into the late register.
 
 Bus clock
@@ -1214,10 +1217,10 @@ the core straps reach the top rail of the last row.
 The M8 pitch puts the last VSS strap 9.9 um below the core's top edge, because the next
 one would stand above the core, so the top rows reach VSS only through 10 um of M5. In
 the top rows of the pin channel west of ``u_line1_band1``, which hold an SRAM clock gate
-and the clk_pix input chain, that gave 2.21% of drop on VSS. The routed ECO therefore adds
-one more VSS strap on M8, flush with the core's top edge, with copies of the vias of the
-strap below wherever an M5 or M9 strap reaches that far. Signal wires near its new via
-pads are taken off and routed again from their guides. VDD's last strap lies 6.7 um
+and the clk_pix input chain, that gave 2.21% of drop on VSS. The power grid stage therefore
+adds one more VSS strap on M8, flush with the core's top edge, with copies of the vias and
+M6 and M7 pads of the strap below wherever an M5 or M9 strap reaches that far. The routed
+ECO adds what is missing of it on a database made before. VDD's last strap lies 6.7 um
 below the edge, and it gets none.
 
 The deck limits the cut stacks. The M5 to M8 stacks keep seven rows of cuts at a
