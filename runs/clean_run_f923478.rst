@@ -111,4 +111,14 @@ before any repair. After legalisation it repairs setup as well as hold when eith
      - 0
 
 A clean run of 6ada1ba with ``make signoff NUM_CORES=14`` started at 04:38 in a folder of its
-own.
+own and reached the end of global route at 07:15 (the stage took 1 h 56 min). At 14 threads
+its legalisation failed on 51 cells and left setup at -76.4 ps, and the new repair took it
+back with four threshold swaps::
+
+    After legalisation: setup -76.4 ps, hold -4.0 ps
+    Summary 5_1_grt: slow clk_pix  setup WNS 18.707  hold WNS 29.711
+    Summary 5_1_grt: fast clk_pix  setup WNS 239.326  hold WNS 10.016
+
+Overflow was 0, 6 of the 12 SRAM leads lay within 40 to 60 ps, and the stage ended with 49,872
+instances. Its detailed route started at 07:15. The routed ECO rounds, fill, GDS and
+sign-off had not run when this record was written.

@@ -280,3 +280,13 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - 49,868 instances
      - *Clean run of f923478*
+   * - Clean run of 6ada1ba (port moves at global route)
+     - 6ada1ba
+     - global route; detailed routing started, the rest not run when recorded
+     - +18.7
+     - 0
+     - +29.7 (fast +10.0)
+     - 0
+     - not routed
+     - 49,872 instances
+     - *Clean run of f923478*
