@@ -120,5 +120,13 @@ back with four threshold swaps::
     Summary 5_1_grt: fast clk_pix  setup WNS 239.326  hold WNS 10.016
 
 Overflow was 0, 6 of the 12 SRAM leads lay within 40 to 60 ps, and the stage ended with 49,872
-instances. Its detailed route started at 07:15. The routed ECO rounds, fill, GDS and
-sign-off had not run when this record was written.
+instances. The detailed route stage took 1 h 38 min (the router 1 h 33 min) and ended with 0
+violations. On its extraction, before any ECO, clk_pix setup read -30.6 ps at 5 endpoints
+(slow) and hold -13.0 ps at 28 endpoints (fast)::
+
+    Summary 5_2_route_eco1_start: slow clk_pix  setup WNS -30.551 TNS -49.1 failing 5  hold WNS 24.655
+    Summary 5_2_route_eco1_start: fast clk_pix  setup WNS 247.830  hold WNS -12.991 TNS -81.4 failing 28
+
+The first ECO round moved two port registers, repeated 67 clock leaves at their registers and
+split four long wires, and its detailed route had started at 08:57. The later rounds, fill,
+GDS and sign-off had not run when this record was written.

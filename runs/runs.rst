@@ -282,11 +282,11 @@ area; the twelve SRAMs add 16,854 um2.
      - *Clean run of f923478*
    * - Clean run of 6ada1ba (port moves at global route)
      - 6ada1ba
-     - global route; detailed routing started, the rest not run when recorded
-     - +18.7
+     - detailed route; the first ECO round running when recorded
+     - +18.7 at global route, -30.6 routed
+     - 0 at global route, -49.1 routed
+     - +29.7 (fast +10.0) at global route, -13.0 fast routed
      - 0
-     - +29.7 (fast +10.0)
-     - 0
-     - not routed
+     - 0 router violations
      - 49,872 instances
      - *Clean run of f923478*

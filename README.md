@@ -68,7 +68,8 @@ The global route stage now places the port registers and scan chain heads before
 and repairs setup as well as hold after legalisation. Judged on that run's clock tree, the
 stage ended at +17.5 ps of clk_pix setup and +10.0 ps of hold (fast), with 0 overflow, and a
 clean `make signoff` of 6ada1ba reached the end of global route in 2 h 37 min at +18.7 ps and
-+10.0 ps. Its detailed route, ECO rounds and sign-off had not run when this was written, so
++10.0 ps. Its detailed route ended with 0 violations, at -30.6 ps of setup and -13.0 ps of
+hold before the ECO, and the ECO rounds and sign-off had not finished when this was written, so
 the flow at the head of main has not yet made a database that sign-off has read. The clock
 targets' causes are measured in `runs/clock_targets.rst`, and the stage margins' in
 `runs/stage_margins.rst`.
