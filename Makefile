@@ -85,8 +85,17 @@ route: global-route
 # left, in the run of runs/eco_rounds.rst.
 # A round's detailed route can stop with DRT-1231 on a net that the ECO left alone. It is then
 # run again, from the same database, with that net routed from its guide.
+# A round that has already run on its input, with the flow scripts and constraints as they are,
+# is kept, so that a stopped run goes on from the round where it stopped. The first round of the
+# clean run of 6ada1ba took 3 h 23 min to route.
 define eco_round
-	set -e; rm -f $(RESULTS)/5_2_route_eco$(1)_open.txt; \
+	set -e; open=$(RESULTS)/5_2_route_eco$(1)_open.txt; \
+	if [ -s $$open ] && [ $$open -nt $(RESULTS)/$(2) ] && [ -f $(RESULTS)/$(3) ] && \
+		[ ! $(RESULTS)/$(3) -ot $(RESULTS)/$(2) ] && [ -z "$$(find flow constraints -newer $$open)" ]; then \
+		echo "eco: round $(1) kept, since it has run on its input with these scripts"; \
+		exit 0; \
+	fi; \
+	rm -f $$open; \
 	if [ $(1) -gt 1 ] && [ "$$(cat $(RESULTS)/5_2_route_eco$$(($(1) - 1))_open.txt)" = clean ]; then \
 		echo "eco: round $(1) passed over, since round $$(($(1) - 1)) left nothing to mend"; \
 		cp $(RESULTS)/$(2) $(RESULTS)/$(3); \

@@ -1143,7 +1143,9 @@ The global route stage makes the same moves before its repair, on the global-rou
 parasitics, so that hold is repaired for the branches as they will stay. The ECO runs in up
 to three rounds, and each later one measures again on an extraction that has the earlier
 rounds' wires. A round is passed over when the one before left no setup or hold miss, no
-slew or capacitance violator and no port register more than 45 ps from the mean. Where no tree net brings a gated branch nearer, the
+slew or capacitance violator and no port register more than 45 ps from the mean. A round
+that has already run on its input, with the flow scripts and constraints unchanged, is kept
+when ``make`` runs again, so a stopped run goes on from the round where it stopped. Where no tree net brings a gated branch nearer, the
 threshold-voltage stage gives the gate and the buffers below it the one flavour that
 brings its worst port register nearest the mean, and where that is not enough, the
 buffer above the gate joins them.
