@@ -113,13 +113,66 @@ when the probe was stopped. The change was not kept. A lead that holds
 needs the tree nets' routes left alone once the gates are on them, or a choice made on the
 routed database, where the ECO's threshold trim already works.
 
+Gated branch balance at the clock tree
+======================================
+
+The net choice of the SRAM gates was tried on the gated branches, on the clock tree database
+of the clean run of 6ada1ba with its placement estimate, in a scratch session on one thread.
+Each clk_pix clock gate other than the SRAM gates, and each leaf buffer of ungated registers,
+whose registers' mean lay more than 12 ps from the mean of all clk_pix registers (370.5 ps) was
+hung on the clk_pix tree net above the gates that brought that mean nearest the target, within
+80 um, with three measured passes and the best net kept. A second sweep took those that the
+first sweep's changes had pushed out again.
+
+.. list-table:: clk_pix register arrivals at the clock tree, slow corner, placement estimate
+   :header-rows: 1
+
+   * - Tree
+     - min
+     - 1%
+     - 99%
+     - max
+     - max less min
+   * - as built
+     - 299.4
+     - 312.0
+     - 428.1
+     - 451.5
+     - 152.1
+   * - first sweep, 88 moves
+     - 320.2
+     - 351.5
+     - 397.7
+     - 459.4
+     - 139.2
+   * - second sweep, 21 moves
+     - 320.2
+     - 351.5
+     - 387.3
+     - 441.7
+     - 121.5
+
+Most branches land within a few ps of the target (the clock gate of ``band[0].u_data_a`` went
+from 66.0 ps off to 2.3 ps, and that of ``u_window.u_history`` from 29.8 to 2.0 ps), and the
+middle 98% of the registers close from 116.1 to 35.8 ps. The spread that is left lies in a few
+branches. The 20 registers of ``u_regs.u_status_tx`` ended 42 ps early and the eight of
+``band[0].u_address_a`` 48 ps early, the best nets measured within reach, and the registers
+inside the largest branches spread over 40 to 45 ps on their own (``u_axial.u_gate_history``, 962
+registers, 325 to 366 ps). Hanging gates on the ungated registers' tree also loaded it, so that
+some of its leaves that lay 22 ps late before came 49 ps late, and had to move in turn.
+
+Each move costs a full parasitic estimate and timing update, about 40 s on one thread, so the
+109 moves took over an hour. Timing, the SRAM leads and the global route were not read after the
+moves, and the step is not in the flow.
+
 What follows from these probes
 ==============================
 
 - clk_mem: keep the balance that the global route has by fixing the trunk nets' routes (layer
   or width) before detailed routing, rather than swapping flavours afterwards.
 - clk_pix spread: balance the gated branches against one another after the tree, with the same
-  net choice that the SRAM gates use, judged at global route.
+  net choice that the SRAM gates use and an incremental update, and split or rebuild the
+  subtrees of the largest branches, which spread 40 ps on their own; judge it at global route.
 - SRAM leads: choose the nets on a routed or fixed tree, or trim each lead with delay that scales
   like a wire.
 

@@ -290,3 +290,23 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations
      - 49,872 instances
      - *Clean run of f923478*
+   * - Clean run of 6ada1ba resumed, first ECO round
+     - 6ada1ba
+     - first ECO round; second round's detailed route running when recorded
+     - -148.0 routed, -54.8 after the threshold trim
+     - -72.9 after the trim
+     - +18.2 (fast -7.4)
+     - 0
+     - 0 router violations at the third attempt (two stopped with DRT-1231)
+     - 50,530 instances
+     - *Clean run of 6ada1ba*
+   * - Gated branch balance at the clock tree (probe)
+     - 6ada1ba clock tree, scratch script
+     - clock tree, placement estimate
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - clk_pix registers 1% to 99% 351.5 to 387.3 ps (312.0 to 428.1 before), max less min 121.5 (152.1)
+     - *Clock targets: where the misses come from*

@@ -69,9 +69,15 @@ and repairs setup as well as hold after legalisation. Judged on that run's clock
 stage ended at +17.5 ps of clk_pix setup and +10.0 ps of hold (fast), with 0 overflow, and a
 clean `make signoff` of 6ada1ba reached the end of global route in 2 h 37 min at +18.7 ps and
 +10.0 ps. Its detailed route ended with 0 violations, at -30.6 ps of setup and -13.0 ps of
-hold before the ECO, and the ECO rounds and sign-off had not finished when this was written, so
-the flow at the head of main has not yet made a database that sign-off has read. The clock
-targets' causes are measured in `runs/clock_targets.rst`, and the stage margins' in
+hold before the ECO. The run was started again in its folder and its first ECO round ended at
+-54.8 ps of setup and -7.4 ps of hold (fast). That round's detailed route stopped twice with
+DRT-1231 on pins that the ECO had not touched, and took 3 h 23 min over three attempts, and the
+second round's route stopped once in the same way (`runs/clean_run_6ada1ba.rst`). The second
+round, fill, GDS and sign-off had not finished when this was written, so the flow at the head of
+main has not yet made a database that sign-off has read. The Makefile now keeps an ECO round
+that has already run on its input with the same scripts, so a stopped run goes on from the
+round where it stopped. The clock targets' causes are measured in `runs/clock_targets.rst`,
+with a probe that balances the gated branches at the clock tree, and the stage margins' in
 `runs/stage_margins.rst`.
 
 ## Building and testing
@@ -100,7 +106,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
-| `make eco` | the routed-database ECO on the database saved after detailed routing, in up to three rounds. Each adds and resizes cells (port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Each round lists the misses, slew violators and far port registers that it left, and a round whose predecessor left none is passed over. Then fill |
+| `make eco` | the routed-database ECO on the database saved after detailed routing, in up to three rounds. Each adds and resizes cells (port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Each round lists the misses, slew violators and far port registers that it left, and a round whose predecessor left none is passed over. A round that has already run on its input, with the flow scripts and constraints unchanged, is kept, so a stopped run goes on from the round where it stopped. Then fill |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
 | `make stage-margins` | every setup endpoint of the placement, clock tree and global route databases, less the stage's margin, against the extracted slack at the final layout's 200 worst endpoints of each clock and corner |
 
