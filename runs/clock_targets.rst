@@ -161,6 +161,14 @@ inside the largest branches spread over 40 to 45 ps on their own (``u_axial.u_ga
 registers, 325 to 366 ps). Hanging gates on the ungated registers' tree also loaded it, so that
 some of its leaves that lay 22 ps late before came 49 ps late, and had to move in turn.
 
+The late end is 20 ungated registers on four leaves of ``clk_pix_regs`` (``status_frames`` and
+``band[0].write_enable_a`` among them), which lay 74 to 81 ps late as built and 53 to 71 ps late
+after the sweeps. No tree net within 80 um of their leaf buffers came early enough, and the
+choice hung some of those buffers on another leaf of the same group, which chains them. A
+candidate list without register leaves, or a faster trunk to that corner, is needed there. The
+registers listed with their nets come from a third run of the same script, which repeated the
+sweeps' figures exactly.
+
 Each move costs a full parasitic estimate and timing update, about 40 s on one thread, so the
 109 moves took over an hour. Timing, the SRAM leads and the global route were not read after the
 moves, and the step is not in the flow.
