@@ -88,6 +88,9 @@ route: global-route
 # A round that has already run on its input, with the flow scripts and constraints as they are,
 # is kept, so that a stopped run goes on from the round where it stopped. The first round of the
 # clean run of 6ada1ba took 3 h 23 min to route.
+# Within a round, a placed database that the ECO has written on its input with these scripts is
+# kept, with the list of nets that earlier attempts route from their guides, so that a stopped
+# detailed route goes on from its last attempt. A round has six attempts in all.
 define eco_round
 	set -e; open=$(RESULTS)/5_2_route_eco$(1)_open.txt; \
 	if [ -s $$open ] && [ $$open -nt $(RESULTS)/$(2) ] && [ -f $(RESULTS)/$(3) ] && \
@@ -102,19 +105,27 @@ define eco_round
 		echo clean > $(RESULTS)/5_2_route_eco$(1)_open.txt; \
 		exit 0; \
 	fi; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract_start \
-		SCL_EXTRACT_DB=$(2) SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef; \
-	rm -f $(RESULTS)/5_2_route_eco_reroute.txt; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_route \
-		SCL_ECO_ROUND=$(1) SCL_ECO_DB=$(2) SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef \
-		SCL_ECO_OUT=5_2_route_eco$(1)_placed.odb; \
-	for attempt in 1 2 3 4; do \
+	placed=$(RESULTS)/5_2_route_eco$(1)_placed.odb; \
+	if [ -f $$placed ] && [ $$placed -nt $(RESULTS)/$(2) ] && [ -z "$$(find flow constraints -newer $$placed)" ]; then \
+		first=$$(($$(ls $(LOGS)/5_2_route_eco$(1)_detail_route_[0-9].log 2>/dev/null | wc -l) + 1)); \
+		echo "eco: round $(1) keeps its placed database, and its detailed route goes on from attempt $$first"; \
+	else \
+		first=1; \
+		rm -f $(LOGS)/5_2_route_eco$(1)_detail_route_[0-9].log; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract_start \
+			SCL_EXTRACT_DB=$(2) SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef; \
+		rm -f $(RESULTS)/5_2_route_eco_reroute.txt; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_route \
+			SCL_ECO_ROUND=$(1) SCL_ECO_DB=$(2) SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef \
+			SCL_ECO_OUT=5_2_route_eco$(1)_placed.odb; \
+	fi; \
+	for attempt in $$(seq $$first 6); do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_detail_route \
 			SCL_ECO_DB=5_2_route_eco$(1)_placed.odb SCL_ECO_OUT=5_2_route_eco$(1)_routed.odb && break; \
 		cp $(LOGS)/5_2_route_eco$(1)_detail_route.log $(LOGS)/5_2_route_eco$(1)_detail_route_$$attempt.log; \
 		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 			$(LOGS)/5_2_route_eco$(1)_detail_route.log > $(BUILD)/eco_reroute_pins.txt; \
-		test -s $(BUILD)/eco_reroute_pins.txt -a $$attempt -lt 4 || exit 1; \
+		test -s $(BUILD)/eco_reroute_pins.txt -a $$attempt -lt 6 || exit 1; \
 		echo "eco: round $(1), attempt $$attempt stopped with DRT-1231, routing again with these nets from their guides:"; \
 		cat $(BUILD)/eco_reroute_pins.txt | tee -a $(RESULTS)/5_2_route_eco_reroute.txt; \
 	done; \
