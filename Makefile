@@ -18,7 +18,7 @@ SOURCE_DATES := $(shell bash scripts/source_dates.sh $(BUILD))
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
-	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair
+	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair views
 
 all: place
 
@@ -153,6 +153,45 @@ final: eco
 	cp $(RESULTS)/6_final.odb $(VIEWS)/final.odb
 	cp $(RESULTS)/6_final.gds $(VIEWS)/final.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/final.v
+
+# Hand-off views of the final database
+# The kit's extraction rules hold one RC corner, so the fast SPEF is a copy of the slow one.
+# load_design reads its database from the results folder, so the final database is named relative to it.
+# Each timing model is written in a session with its own corner's Liberty alone. With both corners
+# loaded, the fast model took the slow corner's clock-to-output on the database of record (439 ps
+# against 255 ps on quad_valid).
+# The timing models read a copy of the func constraints without set_driving_cell, because
+# write_timing_model adds the driving cell's delay to every arc (31 ps on the slow clock-to-output)
+# and OpenSTA has no command that removes a driving cell.
+HANDOFF = $(VIEWS)/handoff
+HANDOFF_VIEWS = discovery_scl.gds discovery_scl.lef discovery_scl.v discovery_scl_slow.spef \
+	discovery_scl_fast.spef discovery_scl_func.sdc discovery_scl_shift.sdc discovery_scl_slow.lib discovery_scl_fast.lib
+
+views: tech
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(VIEWS)/final.gds $(HANDOFF)/discovery_scl.gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=views_extract \
+		SCL_EXTRACT_DB=$$(realpath -m --relative-to=$(RESULTS) $(VIEWS)/final.odb) \
+		SCL_EXTRACT_SPEF=$(HANDOFF)/discovery_scl_slow.spef
+	cp $(HANDOFF)/discovery_scl_slow.spef $(HANDOFF)/discovery_scl_fast.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+		SCL_DB=$(VIEWS)/final.odb SCL_HANDOFF=$(HANDOFF)
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_constraints.tcl RUN_LOG_NAME_STEM=views_$${mode}_sdc \
+			SCL_MODE=$$mode SCL_DB=$(VIEWS)/final.odb SCL_SPEF=$(HANDOFF)/discovery_scl_slow.spef \
+			SCL_HANDOFF=$(HANDOFF) || exit 1; \
+	done
+	grep -v '^set_driving_cell ' constraints/discovery_scl_func.sdc > $(BUILD)/timing_model_func.sdc
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing_model.tcl RUN_LOG_NAME_STEM=views_$${corner}_lib \
+			SCL_CORNER=$$corner SCL_DB=$(VIEWS)/final.odb SCL_SPEF=$(HANDOFF)/discovery_scl_$$corner.spef \
+			SCL_SDC=$(BUILD)/timing_model_func.sdc SCL_LIB=$(HANDOFF)/discovery_scl_$$corner.lib || exit 1; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
+		test -s $(HANDOFF)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 
 # Checks on the placed database
 # Both run in the flow's environment. check-place reads each mode's constraints on its own.

@@ -101,6 +101,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make reset-xcheck` | the four-state reset simulation in Icarus |
 | `make final` | the clock tree, routing, the ECO, fill and GDS, copied to `build/discovery_scl` |
 | `make eco-repair` | the second and third ECO rounds alone, on a database whose first round has run, then fill |
+| `make views` | the hand-off views of the final database in `build/discovery_scl/handoff`: GDS, abstract LEF, the netlist without fill, decap and tap cells, and SPEF and a func-mode Liberty timing model for each corner. Each mode's SDC is its file in `constraints` as OpenSTA writes it when read after the clock tree, with propagated clocks, each port budget's reference register and the test ports held |
 | `make signoff` | `make final`, then `signoff run` with `--record` and, beside it, every project check below |
 | `make check-final` | outline, starting utilisation, placed instances and SLVT share of the final database |
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
