@@ -91,10 +91,17 @@ route: global-route
 # Within a round, a placed database that the ECO has written on its input with these scripts is
 # kept, with the list of nets that earlier attempts route from their guides, so that a stopped
 # detailed route goes on from its last attempt. A round has six attempts in all.
+# A round's sources are the scripts that its sessions read and the flow settings. Changes to the
+# stages before it reach it through its input database. A script that a round comes to read must
+# join this list.
+ECO_SOURCES = constraints flow/config.mk flow/cts.mk flow/tech_setup.tcl flow/layer_rc.tsv \
+	$(addprefix flow/,eco_route.tcl eco_detail_route.tcl eco_stage.tcl eco_vt.tcl extract.tcl \
+	timing_summary.tcl legalise.tcl power_eco.tcl sram_clock.tcl port_clock.tcl clock_eco.tcl)
+
 define eco_round
 	set -e; open=$(RESULTS)/5_2_route_eco$(1)_open.txt; \
 	if [ -s $$open ] && [ $$open -nt $(RESULTS)/$(2) ] && [ -f $(RESULTS)/$(3) ] && \
-		[ ! $(RESULTS)/$(3) -ot $(RESULTS)/$(2) ] && [ -z "$$(find flow constraints -newer $$open)" ]; then \
+		[ ! $(RESULTS)/$(3) -ot $(RESULTS)/$(2) ] && [ -z "$$(find $(ECO_SOURCES) -newer $$open)" ]; then \
 		echo "eco: round $(1) kept, since it has run on its input with these scripts"; \
 		exit 0; \
 	fi; \
@@ -106,7 +113,7 @@ define eco_round
 		exit 0; \
 	fi; \
 	placed=$(RESULTS)/5_2_route_eco$(1)_placed.odb; \
-	if [ -f $$placed ] && [ $$placed -nt $(RESULTS)/$(2) ] && [ -z "$$(find flow constraints -newer $$placed)" ]; then \
+	if [ -f $$placed ] && [ $$placed -nt $(RESULTS)/$(2) ] && [ -z "$$(find $(ECO_SOURCES) -newer $$placed)" ]; then \
 		first=$$(($$(ls $(LOGS)/5_2_route_eco$(1)_detail_route_[0-9].log 2>/dev/null | wc -l) + 1)); \
 		echo "eco: round $(1) keeps its placed database, and its detailed route goes on from attempt $$first"; \
 	else \
@@ -140,12 +147,14 @@ eco: route
 	$(call eco_round,1,5_2_route_pre_eco.odb,5_2_route_eco1.odb)
 	$(call eco_round,2,5_2_route_eco1.odb,5_2_route_eco2.odb)
 	$(call eco_round,3,5_2_route_eco2.odb,5_2_route.odb)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/supply_wires.tcl RUN_LOG_NAME_STEM=5_2_route_supply_wires
 	$(ORFS) route
 
 # The repair rounds alone, on a database whose first round has run
 eco-repair:
 	$(call eco_round,2,5_2_route_eco1.odb,5_2_route_eco2.odb)
 	$(call eco_round,3,5_2_route_eco2.odb,5_2_route.odb)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/supply_wires.tcl RUN_LOG_NAME_STEM=5_2_route_supply_wires
 	$(ORFS) route
 
 final: eco
