@@ -67,19 +67,172 @@ The detailed route's first attempt stopped after 52 min, again on an untouched r
 
     [ERROR DRT-1231] Pin u_window.band\[2\].data_a\[37\]$_DFF_P_/SI does not have access point
 
-The second attempt started at 14:05 and was running when this record was written, so the
-second round's figures, the third round, fill, GDS and sign-off are not known yet.
+The second attempt started at 14:05 with that net routed from its guide. It had reached the
+third iteration (81 violations) when the run was stopped at 15:00.
+The Makefile of 40f2f99 keeps a round's placed database and its list of nets to route from
+their guides, so the same command, started again in the folder at 15:15 on that commit, took up
+the second attempt without repeating the ECO or the first attempt::
+
+    eco: round 1 kept, since it has run on its input with these scripts
+    eco: round 2 keeps its placed database, and its detailed route goes on from attempt 2
+
+The second attempt routed with 0 violations in 46 min (peak 26.0 GB). On the round's
+extraction the threshold trim left nothing open, so the third round was passed over::
+
+    Summary 5_2_route_eco2: slow clk_pix  setup WNS 7.418 TNS 0.0 failing 0  hold WNS 21.897
+    Summary 5_2_route_eco2: fast clk_pix  setup WNS 246.881 TNS 0.0 failing 0  hold WNS 3.975
+    eco: round 3 passed over, since round 2 left nothing to mend
+
+The round ended with 50,572 instances (4,767 hold cells, 1,912 wire repeaters).
+
+Empty supply wires
+==================
+
+Fill, GDS and sign-off followed at 16:10. Sign-off failed only in its GDS comparison, which
+both the drc and the lvs group make::
+
+    fail gds/wires: 4386 wires, vias or pins of the database are missing from the GDS: on V5 at
+    233.446 163.936 um, on V5 at 237.852 163.936 um, ... and 4381 more
+
+The missing shapes are the V5 to V7 via stacks and M6 pads of the VSS strap along the core's
+top edge, which the power grid stage adds. ``supply_top_strap``, which each ECO round calls to
+add what the strap lacks, creates a special wire before it knows whether anything is missing.
+The strap was complete, so each round left an empty wire, and the DEF carried two bare
+``+ ROUTED`` statements ahead of the strap's own wire. The GDS stream dropped that wire (318
+shapes in the database, 4,386 with the cuts of the via arrays), while the database, and with it
+routing, IR drop and timing, had it. A new flow step after the last round removes empty special
+wires before fill (``flow/supply_wires.tcl``, ef61d59). A round now counts only the scripts
+that its sessions read as its sources, so that step did not rerun the rounds. Started again on
+ef61d59 at 16:39, the run kept all three rounds and the step removed the two wires::
+
+    Supply: 2 empty special wires removed
+
+Fill, GDS and sign-off then ran again, and ``signoff run --record`` gave::
+
+    SIGNOFF PASS discovery_scl: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in a folder without the lock beside it, as for every run
+outside the checkout.
+
+Result
+======
+
+All times are in ps. Slack figures are sign-off's, on the extracted final layout with 5% OCV.
+
+.. list-table:: Sign-off figures of the clean run, on ef61d59
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clk_pix setup, func SS
+     - +5.8 (``pix_data[5]`` to ``u_window.skid_main[5]``), TNS 0
+   * - clk_mem setup, func SS
+     - +163.8
+   * - clk_ahb setup, func SS
+     - +713.9
+   * - hold, func and shift
+     - +4.0 (FF), +21.9 (SS), +11.7 (TT)
+   * - shift setup, SS
+     - +6,088.9
+   * - router violations, DRC
+     - 0 and 0 (the deck on 92 of 459 windows, 42,906 markers in rules that stock blocks break)
+   * - IR drop
+     - VDD 1.67%, VSS 1.13%
+   * - power, workload
+     - 59.38 mW (34.04 mW of it in the SRAMs, an estimate)
+   * - clock pin slew
+     - 31.4 worst of 8,257 pins (TT)
+   * - port skew, clk_pix
+     - 42.7 against 46.3 (FF)
+   * - placed cells
+     - 43,466 (sign-off), 43,478 without fill, decap and taps (project check), and 12 SRAMs
+   * - wire length
+     - 613,444 um, 531,023 vias
+
+The pixel input's worst path carries eight hold buffers (``hold14127`` to ``hold14139``). The
+skid registers are clocked 43 ps after the clk_pix mean at the fast corner, where the input's
+hold binds, but 3 ps before it at the slow corner, where the buffers cost setup.
+
+Of the project's own checks, these passed on the final database:
+
+.. list-table:: Project checks that passed
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - outline and starting utilisation
+     - core 263.520 x 163.890 um (1.608:1), die 265.680 x 166.050 um, 52.0%
+   * - SLVT share
+     - 5.6% (LVT 33.4%, RVT 61.0%) of 43,466 cells
+   * - scan flush
+     - all eight chains (8,257 scan flops) on the final netlist
+   * - four-state reset simulation
+     - pass
+   * - flow correlation
+     - R equal, C within 2.5% (M7) on M2 to M7 at both corners
+   * - coverage and mutants (sign-off)
+     - 100% lines, 99.7% branches, 30 of 30 mutants and 17 of 20 in control caught
+   * - check scripts on bad inputs
+     - 27 passed, 0 failed
+
+The remaining three failed:
+
+.. list-table:: Project checks that failed
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - clock report
+     - clk_pix register spread 206.9 (slow) and 143.9 (fast) against 60. SRAM clock leads 44.6
+       to 87.2 at the slow corner, 7 of 12 within 40 to 60. The clk_mem columns passed, 2.9
+       (slow) and 1.0 (fast) apart.
+   * - final check
+     - 43,478 placed instances against 45,000 to 55,000
+   * - stage margins
+     - with zero margins, place, cts and grt would need 869.0, 302.8 and 106.2
+
+Run time
+========
+
+The command ran in four parts in one folder. The first three were stopped from outside or by
+the supply fault, and each following part was started with the same command:
+
+.. list-table:: Parts of the run
+   :header-rows: 1
+
+   * - Part
+     - Commit
+     - Time
+     - Stages
+   * - 1
+     - 6ada1ba
+     - 04:38 to 08:51 (4 h 13 min)
+     - synthesis to detailed route, with global route in 2 h 37 min and detailed route in 1 h 38 min
+   * - 2
+     - 6ada1ba
+     - 09:35 to 15:00 (5 h 25 min)
+     - the first ECO round (3 h 34 min) and the second round up to its second detailed-route attempt
+   * - 3
+     - 40f2f99
+     - 15:15 to 16:38 (1 h 23 min)
+     - the second round's second attempt, fill, GDS and sign-off (gds/wires failed)
+   * - 4
+     - ef61d59
+     - 16:39 to 17:09 (30 min)
+     - the supply wire step, fill, GDS, sign-off and the project checks
+
+The commits between 6ada1ba and ef61d59 changed the Makefile's ECO recipe and the records, and
+added scripts that run after the ECO, so each restart found the earlier stages up to date by
+content and kept them. The run took 11 h 31 min of work in all, of which the three stopped
+detailed-route attempts took 2 h 52 min and the second attempt of round two, which was stopped
+at its third iteration, another 55 min.
 
 What follows
 ============
 
-Four of five detailed-route attempts in the ECO rounds so far stopped with DRT-1231, each on a
-register pin (SE, D or SI) of a net that the ECO did not change, after 52 to 65 minutes. The
-retry routes only the named net from its guide, so each stop costs a whole attempt, and a round
-ends the run at its fourth stop. Two changes are open for the ECO's detailed route: route every
-net of the cells beside each moved or new cell from its guide at the first attempt, or route the
-whole block from its guides, which took 1 h 38 min in the detailed route stage with no stop.
-Neither was tried here. The Makefile now keeps an ECO round that has already run on its input
-with the same flow scripts and constraints. The commit that adds it changes no flow script, so
-this run's folder can take it and go on from the round that was running, rather than from the
-first round, whose detailed route took 3 h 23 min.
+Three of the five detailed-route attempts stopped with DRT-1231 on register pins of nets that
+the ECO did not change, after 52 to 65 minutes each. Routing every net of the cells beside each
+moved or new cell from its guide at the first attempt, or the whole block from its guides, is
+still open. ``supply_top_strap`` should create its wire only when it adds a shape. The flow step
+that removes empty wires covers it until then. The clock report, the placed instances and the
+stage margins stay open in ``signoff/pending``.

@@ -300,6 +300,16 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations at the third attempt (two stopped with DRT-1231)
      - 50,530 instances
      - *Clean run of 6ada1ba*
+   * - Clean run of 6ada1ba resumed, second round to sign-off
+     - 40f2f99, then ef61d59 for the supply wire step
+     - sign-off: SIGNOFF PASS; clock report, final check and stage margins fail
+     - +5.8 (sign-off, func SS)
+     - 0
+     - +21.9 (fast +4.0)
+     - 0
+     - 0 router violations, 0 DRC (the first sign-off, before the supply wire step, failed gds/wires)
+     - 50,572 instances, 43,478 placed cells without fill, decap and taps
+     - *Clean run of 6ada1ba*
    * - Gated branch balance at the clock tree (probe)
      - 6ada1ba clock tree, scratch script
      - clock tree, placement estimate

@@ -50,3 +50,36 @@ about 810, 660 and 660 ps, which say nothing useful to the next blocks. Two thin
 the scan chain heads must be chosen before global route, so that no path appears after it, and
 the port budgets of the skid inputs must be judged at the stages where the tree exists. The
 margins stay at zero and the check stays open in ``signoff/pending``.
+
+Clean run of 6ada1ba
+====================
+
+The clean run of 6ada1ba chooses the scan chain heads at global route, so no scan path appears
+after it. On its final layout (``runs/clean_run_6ada1ba.rst``), with all margins at zero::
+
+    stage_margins: 3_5_place_dp: the place margin must be at least 869.0 ps to clear the endpoints that it lists
+    stage_margins: 4_cts: the cts margin must be at least 302.8 ps to clear the endpoints that it lists
+    stage_margins: 5_1_grt: the grt margin must be at least 106.2 ps to clear the endpoints that it lists
+    stage_margins: FAIL, 0 problems, 16 groups failed
+
+.. list-table:: Worst stage slack less extracted slack, by stage
+   :header-rows: 1
+
+   * - Stage
+     - Worst
+     - Where
+   * - placement
+     - +889.0
+     - ``u_regs.status_q[10]/SI``, a clk_ahb scan input with 1,393.7 ps of extracted slack, then
+       the skid registers' pixel inputs at up to +464.2
+   * - clock tree
+     - +322.8
+     - ``u_window.skid_main[9]/D`` and the other skid pixel inputs
+   * - global route
+     - +126.2
+     - ``u_window.skid_main[6]/D`` and the other skid pixel inputs
+
+The skid inputs lose their slack after global route because the ECO adds hold buffers to them
+for the fast corner, where the skid branch is clocked 43 ps after the clk_pix mean, and those
+buffers cost setup at the slow corner, where the branch is 3 ps before the mean. The margins
+stay at zero until the skid branch keeps one place relative to the mean at both corners.

@@ -16,69 +16,50 @@ the design review in `doc/design_review.rst`.
 
 ## Status
 
-`signoff` gives SIGNOFF PASS on the database of record, but the block is not signed off. That
-database was not made by one `make signoff` run, and three of the project's own checks fail
-on it (clock report, placed instances, stage margins, listed in `signoff/pending`).
+`signoff` gives SIGNOFF PASS (27 checks) on the database that one `make signoff` made from a
+clean checkout, but the block is not signed off. Three of the project's own checks fail on it:
+the clock report, the placed instances and the stage margins, listed in `signoff/pending`.
 
-The database of record comes from a clean checkout in four parts. A `make signoff` of ae9b2e9
-built it up to the routed database, and the first round of the routed ECO ran with 3b56cad
-(`runs/clean_signoff.rst`). The second round ran with 1ae6a19 and the third, then fill and GDS,
-with the flow of 21485ba, each on the database that the part before left
-(`runs/eco_rounds.rst`). The second round added a VSS strap along the core's top edge and
-repaired on an extraction that holds the first round's wires, and the third added the strap's
-missing via pads, started scan chain 0 at a register near the clock's mean and split four long
-wires for slew. `signoff run --record` on the result passed every check that applies. Its
-lock check was not applicable in that scratch folder, and `signoff run --only lock` in the
-checkout passed. Figures are from that run, recorded in `runs/eco_rounds.rst`,
-`runs/signoff.csv` and `runs/worst_paths.txt`, unless the run column names another record.
-The RTL is frozen at commit 549e25b with the outline below.
+The run started from a clone of 6ada1ba and was stopped and started again three times in its
+folder, the last time on ef61d59, whose flow step removes the empty supply wires that had cost
+the first sign-off its GDS comparison. Each restart kept the stages and ECO rounds already made,
+since the commits in between changed only the Makefile's ECO recipe and the records and added
+scripts that run after the ECO. The parts took 11 h 31 min of work on 14 threads, 3 h 47 min of
+it in detailed-route attempts that stopped (`runs/clean_run_6ada1ba.rst`). Figures are from that
+run, recorded in `runs/clean_run_6ada1ba.rst`, `runs/signoff.csv` and `runs/worst_paths.txt`,
+unless the run column names another record. The RTL is frozen at commit 549e25b with the
+outline below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +11.2 ps, TNS 0 (func SS) | runs/worst_paths.txt |
-| memory clock | 1,000 ps | clk_mem setup +174.8 ps (func SS) | runs/worst_paths.txt |
-| fabric clock | 2,500 ps | clk_ahb setup +702.6 ps (func SS) | runs/worst_paths.txt |
-| hold | 8 ps uncertainty, every mode and corner | +4.9 ps (FF, both modes) | runs/worst_paths.txt |
-| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations after each ECO round, 0 DRC markers (92 of 459 windows) | runs/eco_rounds.rst |
-| IR drop | at most 2% a rail | VDD 1.53%, VSS 1.01% | runs/eco_rounds.rst |
-| power | reported | 59.17 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
-| clock slew | 60 ps at clock pins (sign-off) | 52.4 ps worst of 8,257 clock pins (TT) | runs/eco_rounds.rst |
-| port skew | 5% of the period from the mean (sign-off) | clk_pix 41.5 ps worst against 46.3 ps (FF), clk_mem and clk_ahb within their limits | runs/eco_rounds.rst |
-| SRAM clock lead | 40 to 60 ps | 14.8 to 79.7 ps, 4 of 12 within | runs/eco_rounds.rst, runs/clock_targets.rst |
-| clk_mem columns | balanced within 10 ps | 11.7 ps (slow), 11.3 ps (fast) | runs/eco_rounds.rst, runs/clock_targets.rst |
-| clk_pix register spread | 60 ps (project clock report) | 187.2 ps (slow), 134.2 ps (fast) | runs/eco_rounds.rst, runs/clock_targets.rst |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +5.8 ps, TNS 0 (func SS) | runs/worst_paths.txt |
+| memory clock | 1,000 ps | clk_mem setup +163.8 ps (func SS) | runs/worst_paths.txt |
+| fabric clock | 2,500 ps | clk_ahb setup +713.9 ps (func SS) | runs/worst_paths.txt |
+| hold | 8 ps uncertainty, every mode and corner | +4.0 ps (FF, both modes) | runs/worst_paths.txt |
+| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations after each ECO round, 0 DRC markers (92 of 459 windows) | runs/clean_run_6ada1ba.rst |
+| IR drop | at most 2% a rail | VDD 1.67%, VSS 1.13% | runs/clean_run_6ada1ba.rst |
+| power | reported | 59.38 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
+| clock slew | 60 ps at clock pins (sign-off) | 31.4 ps worst of 8,257 clock pins (TT) | runs/clean_run_6ada1ba.rst |
+| port skew | 5% of the period from the mean (sign-off) | clk_pix 42.7 ps worst against 46.3 ps (FF), clk_mem and clk_ahb within their limits | runs/clean_run_6ada1ba.rst |
+| SRAM clock lead | 40 to 60 ps | 44.6 to 87.2 ps, 7 of 12 within | runs/clean_run_6ada1ba.rst |
+| clk_mem columns | balanced within 10 ps | 2.9 ps (slow), 1.0 ps (fast) | runs/clean_run_6ada1ba.rst |
+| clk_pix register spread | 60 ps (project clock report) | 206.9 ps (slow), 143.9 ps (fast) | runs/clean_run_6ada1ba.rst, runs/clock_targets.rst |
 | throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
 | latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
-| placed instances | about 50,000 | 43,784 cells without fill, decap and taps, and 12 SRAMs | runs/eco_rounds.rst |
-| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/eco_rounds.rst |
-| SLVT share | at most 28% of cells | 5.6% | runs/eco_rounds.rst |
-| scan | eight chains flushed on the final netlist | all eight pass | runs/eco_rounds.rst |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/function.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/function.rst |
-| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | R equal, C within 1.9% at both corners, on the database of record | runs/eco_rounds.rst |
-| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and with every endpoint listed place, cts and grt would need 811.1, 662.3 and 661.3 ps, most of it from a scan path that the ECO made after global route | runs/stage_margins.rst |
+| placed instances | about 50,000 | 43,478 cells without fill, decap and taps, and 12 SRAMs | runs/clean_run_6ada1ba.rst |
+| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/clean_run_6ada1ba.rst |
+| SLVT share | at most 28% of cells | 5.6% | runs/clean_run_6ada1ba.rst |
+| scan | eight chains flushed on the final netlist | all eight pass | runs/clean_run_6ada1ba.rst |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/clean_run_6ada1ba.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/clean_run_6ada1ba.rst |
+| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | R equal, C within 2.5% at both corners | runs/clean_run_6ada1ba.rst |
+| stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 869.0, 302.8 and 106.2 ps, from the skid registers' pixel inputs and one clk_ahb scan input | runs/stage_margins.rst |
 
-What stays open is listed in `signoff/pending`. `make signoff` with the first ECO round
-alone ran from a clean checkout to the end once, in two parts of two commits, in 6 h 5 min on
-12 threads (`runs/clean_signoff.rst`). Since f923478 the VSS strap comes from the power grid
-stage and an ECO round with nothing to mend is passed over. A clean run of f923478 on 14
-threads reached global route in 2 h 18 min, where the legaliser spread the hold buffers of the
-pixel inputs and setup fell to -868 ps, and it was stopped (`runs/clean_run_f923478.rst`).
-The global route stage now places the port registers and scan chain heads before any repair,
-and repairs setup as well as hold after legalisation. Judged on that run's clock tree, the
-stage ended at +17.5 ps of clk_pix setup and +10.0 ps of hold (fast), with 0 overflow, and a
-clean `make signoff` of 6ada1ba reached the end of global route in 2 h 37 min at +18.7 ps and
-+10.0 ps. Its detailed route ended with 0 violations, at -30.6 ps of setup and -13.0 ps of
-hold before the ECO. The run was started again in its folder and its first ECO round ended at
--54.8 ps of setup and -7.4 ps of hold (fast). That round's detailed route stopped twice with
-DRT-1231 on pins that the ECO had not touched, and took 3 h 23 min over three attempts, and the
-second round's route stopped once in the same way (`runs/clean_run_6ada1ba.rst`). The second
-round, fill, GDS and sign-off had not finished when this was written, so the flow at the head of
-main has not yet made a database that sign-off has read. The Makefile now keeps an ECO round
-that has already run on its input with the same scripts, so a stopped run goes on from the
-round where it stopped. The clock targets' causes are measured in `runs/clock_targets.rst`,
-with a probe that balances the gated branches at the clock tree, and the stage margins' in
-`runs/stage_margins.rst`.
+The earlier database of record, built from a clean checkout in four parts of four commits
+(ae9b2e9 to 21485ba), also passed sign-off and is described in `runs/eco_rounds.rst`. The
+ECO's detailed route can stop with DRT-1231 on a pin of a net that the ECO left alone, and the
+Makefile then routes that net from its guide and tries again. The clock targets' causes are
+measured in `runs/clock_targets.rst` and the stage margins' in `runs/stage_margins.rst`.
 
 ## Building and testing
 
