@@ -83,14 +83,13 @@ route: global-route
 # nothing is passed over, and its input becomes its output, which saves a detailed route of about
 # 45 minutes. The third round mended a hold miss of 2.9 ps that the second round's detailed route
 # left, in the run of runs/eco_rounds.rst.
-# A round's detailed route can stop with DRT-1231 on a net that the ECO left alone. It is then
-# run again, from the same database, with that net routed from its guide.
+# A round's detailed route routes the whole block from its guides, since one that kept the
+# untouched nets' wires stopped with DRT-1231 on a pin of such a net in three of five attempts.
 # A round that has already run on its input, with the flow scripts and constraints as they are,
 # is kept, so that a stopped run goes on from the round where it stopped. The first round of the
 # clean run of 6ada1ba took 3 h 23 min to route.
 # Within a round, a placed database that the ECO has written on its input with these scripts is
-# kept, with the list of nets that earlier attempts route from their guides, so that a stopped
-# detailed route goes on from its last attempt. A round has six attempts in all.
+# kept, so that a stopped detailed route starts again without the ECO before it.
 # A round's sources are the scripts that its sessions read and the flow settings. Changes to the
 # stages before it reach it through its input database. A script that a round comes to read must
 # join this list.
@@ -114,28 +113,16 @@ define eco_round
 	fi; \
 	placed=$(RESULTS)/5_2_route_eco$(1)_placed.odb; \
 	if [ -f $$placed ] && [ $$placed -nt $(RESULTS)/$(2) ] && [ -z "$$(find $(ECO_SOURCES) -newer $$placed)" ]; then \
-		first=$$(($$(ls $(LOGS)/5_2_route_eco$(1)_detail_route_[0-9].log 2>/dev/null | wc -l) + 1)); \
-		echo "eco: round $(1) keeps its placed database, and its detailed route goes on from attempt $$first"; \
+		echo "eco: round $(1) keeps its placed database"; \
 	else \
-		first=1; \
-		rm -f $(LOGS)/5_2_route_eco$(1)_detail_route_[0-9].log; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract_start \
 			SCL_EXTRACT_DB=$(2) SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef; \
-		rm -f $(RESULTS)/5_2_route_eco_reroute.txt; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_route \
 			SCL_ECO_ROUND=$(1) SCL_ECO_DB=$(2) SCL_ECO_SPEF=$(RESULTS)/5_2_route_eco$(1)_start.spef \
 			SCL_ECO_OUT=5_2_route_eco$(1)_placed.odb; \
 	fi; \
-	for attempt in $$(seq $$first 6); do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_detail_route \
-			SCL_ECO_DB=5_2_route_eco$(1)_placed.odb SCL_ECO_OUT=5_2_route_eco$(1)_routed.odb && break; \
-		cp $(LOGS)/5_2_route_eco$(1)_detail_route.log $(LOGS)/5_2_route_eco$(1)_detail_route_$$attempt.log; \
-		sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-			$(LOGS)/5_2_route_eco$(1)_detail_route.log > $(BUILD)/eco_reroute_pins.txt; \
-		test -s $(BUILD)/eco_reroute_pins.txt -a $$attempt -lt 6 || exit 1; \
-		echo "eco: round $(1), attempt $$attempt stopped with DRT-1231, routing again with these nets from their guides:"; \
-		cat $(BUILD)/eco_reroute_pins.txt | tee -a $(RESULTS)/5_2_route_eco_reroute.txt; \
-	done; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_detail_route \
+		SCL_ECO_DB=5_2_route_eco$(1)_placed.odb SCL_ECO_OUT=5_2_route_eco$(1)_routed.odb; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract \
 		SCL_EXTRACT_DB=5_2_route_eco$(1)_routed.odb SCL_EXTRACT_SPEF=$(RESULTS)/5_2_route_eco$(1)_routed.spef; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(1)_vt \

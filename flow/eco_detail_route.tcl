@@ -3,26 +3,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SCL_ECO_DB) 5_1_grt.sdc
 
-# Route again from its guide every net that an earlier attempt stopped on
-# The router keeps the wires of the nets that the ECO left alone. Where it tears one of them up
-# it can stop with DRT-1231 on a pin of that net, and the net then routes from its guide.
+# Take the wires off every signal net, so that the block routes from its guides
+# The router finds access points only for the pins of nets without wires. With the untouched
+# nets' wires kept, three of the first five ECO attempts of the clean run of 6ada1ba stopped
+# with DRT-1231 on a pin of an untouched net after 52 to 65 minutes. From its guides the whole
+# block routed in 1 h 38 min at the detailed route stage, with no stop.
 set block [ord::get_db_block]
-set reroute_file $::env(RESULTS_DIR)/5_2_route_eco_reroute.txt
-if {[file exists $reroute_file]} {
-    set channel [open $reroute_file]
-    set pins [split [string trim [read $channel]] "\n"]
-    close $channel
-    foreach pin $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 986 "No net on the pin $pin." }
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "ECO: [$net getName] routes again from its guide, for $pin"
-    }
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr cleared
 }
+puts "ECO: $cleared nets route again from their guides"
 
-# Route the changed nets
+# Route the block
 set arguments {-verbose 1}
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1

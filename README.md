@@ -56,10 +56,15 @@ outline below.
 | stage margins | 20 ps at the 200 worst endpoints | not met: the margins are zero, and place, cts and grt would need 869.0, 302.8 and 106.2 ps, from the skid registers' pixel inputs and one clk_ahb scan input | runs/stage_margins.rst |
 
 The earlier database of record, built from a clean checkout in four parts of four commits
-(ae9b2e9 to 21485ba), also passed sign-off and is described in `runs/eco_rounds.rst`. The
-ECO's detailed route can stop with DRT-1231 on a pin of a net that the ECO left alone, and the
-Makefile then routes that net from its guide and tries again. The clock targets' causes are
-measured in `runs/clock_targets.rst` and the stage margins' in `runs/stage_margins.rst`.
+(ae9b2e9 to 21485ba), also passed sign-off and is described in `runs/eco_rounds.rst`.
+
+Two flow changes at the head of main have not yet run to the end. The clock tree stage now
+balances the clk_pix gated branches and ungated leaves against one another, which took the
+register spread at that stage from 152.1 to 63.1 ps (slow, placement estimate) in the run of
+be8bb4b (`runs/clock_targets.rst`). The ECO's detailed route now routes the whole block from its
+guides, because the clean run's ECO kept the wires of the nets that it left alone and stopped
+with DRT-1231 on a pin of such a net in three of five attempts. The stage margins' causes are
+in `runs/stage_margins.rst`.
 
 ## Building and testing
 
@@ -88,7 +93,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode |
-| `make eco` | the routed-database ECO on the database saved after detailed routing, in up to three rounds. Each adds and resizes cells (port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes again, run again with a net routed from its guide where the router stops with DRT-1231, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Each round lists the misses, slew violators and far port registers that it left, and a round whose predecessor left none is passed over. A round that has already run on its input, with the flow scripts and constraints unchanged, is kept, so a stopped run goes on from the round where it stopped. Then fill |
+| `make eco` | the routed-database ECO on the database saved after detailed routing, in up to three rounds. Each adds and resizes cells (port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs) and routes the whole block again from its guides, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Each round lists the misses, slew violators and far port registers that it left, and a round whose predecessor left none is passed over. A round that has already run on its input, with the flow scripts and constraints unchanged, is kept, so a stopped run goes on from the round where it stopped. Then fill |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
 | `make stage-margins` | every setup endpoint of the placement, clock tree and global route databases, less the stage's margin, against the extracted slack at the final layout's 200 worst endpoints of each clock and corner |
 
