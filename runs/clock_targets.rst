@@ -173,6 +173,61 @@ Each move costs a full parasitic estimate and timing update, about 40 s on one t
 109 moves took over an hour. Timing, the SRAM leads and the global route were not read after the
 moves, and the step is not in the flow.
 
+Gated branch balance in the flow
+================================
+
+The probe became a step of the clock tree stage (``flow/clock_balance.tcl``, called from
+``flow/post_cts.tcl`` after the leaf split and before the SRAM gates are hung). Each move now
+estimates only the two nets that it changes. The timer recomputes the old net's driver only
+after a connection, so the step takes one load off that net and puts it back. Checked against a
+full ``estimate_parasitics -placement`` after three moves, the arrivals at 7,134 clock pins
+differed by 0.0 ps. Nets that drive registers are no longer candidates, a move that leaves the
+unit's clock input slower than the slowest as built (104.6 ps) is refused, and where no net
+within 80 um comes within 12 ps of the target the step reaches 160 um. The four far leaves at
+the late end hung on one repair buffer's net (``wire9261``) whose seven loads lay 50 to 90 um
+away, so that each BUFx8 leaf took 41 to 45 ps. They went to ``delaynet_6_clk_pix``, 85 to 125 um
+away, in the probe.
+
+In the run of be8bb4b, which took the placement of the clean run of 6ada1ba, the step read::
+
+    Clock balance: 109 units, worst input slew 104.6 ps
+    Clock balance: as built, slow corner, 7050 registers, min 298.3, 1% 305.3, 99% 403.5, max 416.7, max less min 118.4 ps
+    Clock balance: sweep 3, 33 units, slow corner, 7050 registers, min 333.3, 1% 341.6, 99% 374.3, max 383.6, max less min 50.3 ps
+    Clock balance: sweep 3, 33 units, fast corner, 7050 registers, min 199.0, 1% 202.3, 99% 228.2, max 238.6, max less min 39.7 ps
+    Clock balance: 682 moves in 515 s
+
+The SRAM gates, the hold repair and the legaliser follow in the same stage. The clock report
+on each run's clock tree database, with the placement estimate:
+
+.. list-table:: Clock tree stage, placement estimate, in ps
+   :header-rows: 1
+
+   * - Run
+     - clk_pix spread, slow
+     - clk_pix spread, fast
+     - SRAM leads within 40 to 60
+     - clk_pix setup, slow
+     - clk_pix hold, fast
+     - hold cells
+   * - 6ada1ba
+     - 152.1 (299.4 to 451.5)
+     - 92.3
+     - 10 of 12
+     - +30.9
+     - +3.9
+     - 2,910
+   * - be8bb4b
+     - 63.1 (341.1 to 404.3)
+     - 51.1
+     - 6 of 12 (24.5 to 64.6)
+     - +42.4
+     - +9.9
+     - 3,049
+
+Hanging the SRAM gates after the balance moved the registers' arrivals again, since several
+gates chose trunk nets (``delaynet_36`` and ``delaynet_37``), and the leads are chosen again
+after global route.
+
 What follows from these probes
 ==============================
 
