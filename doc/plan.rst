@@ -1114,17 +1114,6 @@ clock slew limit. The routed ECO gives each register leaf whose buffer stands mo
 the leaf buffer instead put the long wire on the parent net, which at global route gave the
 leaf 270 ps of delay and 211 ps of hold violation.
 
-The tree builder balances gated branches against the ungated registers only coarsely. In the
-run of be8bb4b the clk_pix registers spread 118.4 ps after the leaf split. Each clock gate,
-other than the SRAM gates, and each leaf buffer of ungated registers is then hung on the clk_pix
-tree net that brings the mean arrival of its registers nearest a target, within 80 um, or
-within 160 um where nothing nearer comes within 12 ps. Only nets that drive no register are
-candidates, so a leaf never chains behind another leaf, and a move that leaves the unit's clock
-input slower than the slowest one as built is refused. The first sweep aims at the registers'
-mean and two more at the middle of their range. Each move estimates only the two nets that it
-changes, so the step takes about 9 minutes. A register that hangs on a trunk net beside leaf
-buffers first moves to the nearest of those leaves, since it is clocked a buffer stage early.
-
 The SRAM clock pin takes 25 fF, and an ICGx2 beside it gave 77 ps of clock slew at the
 typical corner. The routed ECO resizes the twelve gates to ICGx4.
 

@@ -21,15 +21,6 @@ source $::env(SCL_FLOW)/legalise.tcl
 clock_leaf_split 25.0
 legalise_repairs
 
-# Balance the clk_pix branches against one another
-# Each clock gate and ungated leaf is hung on the tree net that brings its registers nearest the
-# target, within 80 um, or 160 um where nothing nearer serves. The tree builder balances gated
-# against free branches only coarsely, and the registers spread 152.1 ps on the clean run of
-# 6ada1ba before this step.
-estimate_parasitics -placement
-source $::env(SCL_FLOW)/clock_balance.tcl
-clock_branch_balance 12.0 80.0 160.0 3
-
 # Stitch the chains again, leaf by leaf
 set ::scan_order clock
 source $::env(SCL_FLOW)/scan_stitch.tcl

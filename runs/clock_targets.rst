@@ -173,11 +173,11 @@ Each move costs a full parasitic estimate and timing update, about 40 s on one t
 109 moves took over an hour. Timing, the SRAM leads and the global route were not read after the
 moves, and the step is not in the flow.
 
-Gated branch balance in the flow
-================================
+Gated branch balance in the clock tree stage
+============================================
 
-The probe became a step of the clock tree stage (``flow/clock_balance.tcl``, called from
-``flow/post_cts.tcl`` after the leaf split and before the SRAM gates are hung). Each move now
+The probe became a step of the clock tree stage in be8bb4b (``flow/clock_balance.tcl``, called
+from ``flow/post_cts.tcl`` after the leaf split and before the SRAM gates are hung). Each move now
 estimates only the two nets that it changes. The timer recomputes the old net's driver only
 after a connection, so the step takes one load off that net and puts it back. Checked against a
 full ``estimate_parasitics -placement`` after three moves, the arrivals at 7,134 clock pins
@@ -228,15 +228,65 @@ Hanging the SRAM gates after the balance moved the registers' arrivals again, si
 gates chose trunk nets (``delaynet_36`` and ``delaynet_37``), and the leads are chosen again
 after global route.
 
+The run went on to global route, where the routed clock wires undid the balance. Right after
+``global_route``, before the SRAM gates were hung again and before any repair, each clock tree
+database was read with the global-route estimate in a scratch session (4 threads). A clock
+tree stage of be8bb4b with the step limited to 80 um was run in a scratch folder and read the
+same way (14 threads):
+
+.. list-table:: clk_pix at global route, before repair, global-route estimate, in ps
+   :header-rows: 1
+
+   * - Clock tree
+     - spread, slow (min to max)
+     - 1% to 99%, slow
+     - spread, fast
+     - setup, slow
+     - hold, slow
+     - hold, fast (endpoints)
+   * - 6ada1ba, no balance
+     - 187.0 (341.3 to 528.3)
+     - 362.6 to 516.0
+     - 143.1
+     - -229.0
+     - -51.6
+     - -86.6 (611)
+   * - be8bb4b, balance to 160 um
+     - 272.3 (355.6 to 628.0)
+     - 358.5 to 516.6
+     - 249.2
+     - -198.1
+     - -133.6
+     - -193.3 (1,131)
+   * - be8bb4b, balance to 80 um only
+     - 271.9 (348.2 to 620.0)
+     - 362.2 to 586.5
+     - 241.1
+     - -294.5
+     - -136.3
+     - -152.9 (1,112)
+
+With the 160 um reach the middle of the range came out as without the step, and the far end
+100 ps later. Limited to 80 um, the step left 102.7 ps at the clock tree and the 99% point at
+global route 70 ps later than without it, so the far reach is not the only cause. The long
+wires to the units that the step hung up to 160 um away run on M2 and M3 at global route, and
+their delay is far above the placement estimate that the step balanced on. The stage's own
+hold repair then met 1,029 endpoints, the worst -127.0 ps at the slow corner on
+``u_window.status_frames[7]``, one of the far leaves' registers. It had brought the worst to
+-83.2 ps after 1,080 iterations when the run was stopped. The step was taken out of the flow
+again. A balance that holds must be judged on routed clock nets, as the SRAM gate choice after
+global route is, and must keep the units near their nets.
+
 What follows from these probes
 ==============================
 
-- clk_mem: keep the balance that the global route has by fixing the trunk nets' routes (layer
-  or width) before detailed routing, rather than swapping flavours afterwards.
-- clk_pix spread: balance the gated branches against one another after the tree, with the same
-  net choice that the SRAM gates use and an incremental update, and split or rebuild the
-  subtrees of the largest branches, which spread 40 ps on their own; judge it at global route.
+- clk_mem: the columns passed on the clean run of 6ada1ba (2.9 ps slow, 1.0 ps fast) after the
+  ECO's flavour swaps.
+- clk_pix spread: the balance at the clock tree stage, on the placement estimate, made the
+  spread at global route worse. The leaf nets' routes on M2 and M3 set most of the spread there,
+  so the balance must read routed clock nets (after global route, each move routed before it is
+  measured), or the leaves must route on faster layers.
 - SRAM leads: choose the nets on a routed or fixed tree, or trim each lead with delay that scales
   like a wire.
 
-None of these is in the flow yet, and the three items stay open in ``signoff/pending``.
+None of these is in the flow, and the clock report stays open in ``signoff/pending``.

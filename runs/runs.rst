@@ -310,6 +310,16 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations, 0 DRC (the first sign-off, before the supply wire step, failed gds/wires)
      - 50,572 instances, 43,478 placed cells without fill, decap and taps
      - *Clean run of 6ada1ba*
+   * - Gated branch balance in the clock tree stage (placement of the clean run of 6ada1ba)
+     - be8bb4b
+     - global route, stopped in its hold repair
+     - +42.4 at the clock tree, -198.1 routed before repair
+     - -3,849.4 routed before repair
+     - fast -193.3 (1,131 endpoints) routed before repair, -83.2 when stopped
+     - not read
+     - not routed
+     - clk_pix spread 63.1 at the clock tree (placement estimate), 272.3 at global route (187.0 without the step)
+     - *Clock targets: where the misses come from*
    * - Gated branch balance at the clock tree (probe)
      - 6ada1ba clock tree, scratch script
      - clock tree, placement estimate

@@ -58,13 +58,13 @@ outline below.
 The earlier database of record, built from a clean checkout in four parts of four commits
 (ae9b2e9 to 21485ba), also passed sign-off and is described in `runs/eco_rounds.rst`.
 
-Two flow changes at the head of main have not yet run to the end. The clock tree stage now
-balances the clk_pix gated branches and ungated leaves against one another, which took the
-register spread at that stage from 152.1 to 63.1 ps (slow, placement estimate) in the run of
-be8bb4b (`runs/clock_targets.rst`). The ECO's detailed route now routes the whole block from its
-guides, because the clean run's ECO kept the wires of the nets that it left alone and stopped
-with DRT-1231 on a pin of such a net in three of five attempts. The stage margins' causes are
-in `runs/stage_margins.rst`.
+One flow change at the head of main has not yet run to the end. The ECO's detailed route now
+routes the whole block from its guides, because the clean run's ECO kept the wires of the nets
+that it left alone and stopped with DRT-1231 on a pin of such a net in three of five attempts.
+A balance of the clk_pix gated branches at the clock tree stage took the register spread there
+from 152.1 to 63.1 ps on the placement estimate, but at global route the spread grew from 187.0
+to 272.3 ps, and the step was taken out again (`runs/clock_targets.rst`). The stage margins'
+causes are in `runs/stage_margins.rst`.
 
 ## Building and testing
 
