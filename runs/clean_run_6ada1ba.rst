@@ -16,7 +16,7 @@ First ECO round
 The round read the detailed route's extraction (clk_pix setup -30.6 at 5 endpoints, slow; hold
 -13.0 at 28 endpoints, fast), then moved two port registers and the clock gates of the two skid
 branches and of ``band[0].u_capture_b`` nearer the mean, repeated 67 clock leaves at their
-registers, centred three clock chain buffers and split six long wires before its repair::
+registers, centred three clock chain buffers and split 160 long wires for slew before its repair::
 
     Port clock: clk_pix mean register arrival 351.3 ps (slow), 212.9 ps (fast)
     Port clock: u_pix_reset.stage1$_DFF_P_/CLK at +83.4 ps has no leaf within 30 um inside the limit
