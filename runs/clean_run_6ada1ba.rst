@@ -191,6 +191,32 @@ The remaining three failed:
    * - stage margins
      - with zero margins, place, cts and grt would need 869.0, 302.8 and 106.2
 
+Hand-off views
+==============
+
+``make views NUM_CORES=1`` wrote the hand-off views of this database in 6 min:
+
+.. list-table:: Hand-off views of the clean run
+   :header-rows: 1
+
+   * - View
+     - Size (bytes)
+   * - ``discovery_scl.gds``
+     - 74,902,884
+   * - ``discovery_scl.lef`` (abstract, every used layer blocked over the outline)
+     - 201,819
+   * - ``discovery_scl.v`` (without fill, decap and tap cells)
+     - 5,431,638
+   * - ``discovery_scl_slow.spef`` and ``discovery_scl_fast.spef`` (one RC corner)
+     - 86,869,772 each
+   * - ``discovery_scl_func.sdc`` and ``discovery_scl_shift.sdc``
+     - 548,098 and 550,093
+   * - ``discovery_scl_slow.lib`` and ``discovery_scl_fast.lib`` (func mode)
+     - 1,080,620 and 1,077,941
+
+The slow model gives ``quad_valid`` 438.0 ps of clock to output at 1.44 fF, and the fast model
+254.0 ps. Each model was written in a session with its own corner alone.
+
 Run time
 ========
 
