@@ -253,12 +253,49 @@ content and kept them. The run took 11 h 31 min of work in all, of which the thr
 detailed-route attempts took 2 h 52 min and the second attempt of round two, which was stopped
 at its third iteration, another 55 min.
 
+First round routed from the guides
+==================================
+
+The ECO of 4b9f55c routes the whole block from its guides in each round. It was tried on this
+run's routed database: a clone of 99d9065 took a copy of the folder up to the routed database
+and ran ``make signoff NUM_CORES=14`` from 19:25. The first round's ECO repeated this run's
+exactly (160 long wires split, 1,433 nets to route again), and its detailed route cleared the
+wires of all 43,860 signal nets::
+
+    [INFO DRT-0199]   Number of violations = 19046.    (0th iteration, 13 min 37 s)
+    [INFO DRT-0199]   Number of violations = 2843.     (1st iteration, 17 min 5 s)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 10:39:47, elapsed time = 00:54:15, memory = 21092.96 (MB), peak = 25709.34 (MB)
+
+.. list-table:: First ECO round, clk_pix, in ps
+   :header-rows: 1
+
+   * - Detailed route
+     - Attempts, time
+     - setup slow, routed
+     - setup slow, after the trim
+     - hold fast, after the trim
+   * - untouched nets kept (this run)
+     - 3, 3 h 23 min
+     - -148.0
+     - -54.8
+     - -7.4
+   * - whole block from the guides
+     - 1, 54 min
+     - -160.1
+     - -73.8
+     - -7.0
+
+Setup came out 12 to 19 ps worse, on the same skid pixel inputs, and the round left two slew
+items beside the setup and hold items for the second round. The second round was running when
+this was recorded, so the new ECO has not yet reached sign-off.
+
 What follows
 ============
 
 Three of the five detailed-route attempts stopped with DRT-1231 on register pins of nets that
-the ECO did not change, after 52 to 65 minutes each. Routing every net of the cells beside each
-moved or new cell from its guide at the first attempt, or the whole block from its guides, is
-still open. ``supply_top_strap`` should create its wire only when it adds a shape. The flow step
+the ECO did not change, after 52 to 65 minutes each. The ECO now routes the whole block from its
+guides, which routed the first round in one attempt of 54 min, and the rest of that run is to
+come. ``supply_top_strap`` should create its wire only when it adds a shape. The flow step
 that removes empty wires covers it until then. The clock report, the placed instances and the
 stage margins stay open in ``signoff/pending``.

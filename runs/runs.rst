@@ -310,6 +310,16 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations, 0 DRC (the first sign-off, before the supply wire step, failed gds/wires)
      - 50,572 instances, 43,478 placed cells without fill, decap and taps
      - *Clean run of 6ada1ba*
+   * - First ECO round routed from the guides (routed database of the clean run of 6ada1ba)
+     - 99d9065
+     - first ECO round; second round running when recorded
+     - -160.1 routed, -73.8 after the threshold trim
+     - -113.0 after the trim
+     - +17.3 (fast -7.0)
+     - 0
+     - 0 router violations at the first attempt (54 min)
+     - not read
+     - *Clean run of 6ada1ba*
    * - Gated branch balance in the clock tree stage (placement of the clean run of 6ada1ba)
      - be8bb4b
      - global route, stopped in its hold repair

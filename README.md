@@ -61,6 +61,8 @@ The earlier database of record, built from a clean checkout in four parts of fou
 One flow change at the head of main has not yet run to the end. The ECO's detailed route now
 routes the whole block from its guides, because the clean run's ECO kept the wires of the nets
 that it left alone and stopped with DRT-1231 on a pin of such a net in three of five attempts.
+On a copy of the clean run's routed database, the first round then routed in one attempt of
+54 min with 0 violations, at 19 ps less setup after its trim (`runs/clean_run_6ada1ba.rst`).
 A balance of the clk_pix gated branches at the clock tree stage took the register spread there
 from 152.1 to 63.1 ps on the placement estimate, but at global route the spread grew from 187.0
 to 272.3 ps, and the step was taken out again (`runs/clock_targets.rst`). The stage margins'
