@@ -23,10 +23,14 @@ SOURCE_DATES := $(shell bash scripts/source_dates.sh $(BUILD))
 all: place
 
 # Technology set-up
-$(TECH)/setup.mk: flow/tech_setup.tcl flow/layer_rc.tsv
+# The set-up rewrites only the files whose content changes, so that their dates stay as they were
+$(TECH)/setup.stamp: flow/tech_setup.tcl flow/layer_rc.tsv flow/stage_margins.tsv
 	tclsh flow/tech_setup.tcl $(PLATFORM_DIR) $(TECH) $(VT_LIST)
+	touch $@
 
-tech: $(TECH)/setup.mk
+$(TECH)/setup.mk: $(TECH)/setup.stamp ;
+
+tech: $(TECH)/setup.stamp
 
 -include $(TECH)/setup.mk
 
@@ -90,10 +94,10 @@ route: global-route
 # clean run of 6ada1ba took 3 h 23 min to route.
 # Within a round, a placed database that the ECO has written on its input with these scripts is
 # kept, so that a stopped detailed route starts again without the ECO before it.
-# A round's sources are the scripts that its sessions read and the flow settings. Changes to the
-# stages before it reach it through its input database. A script that a round comes to read must
-# join this list.
-ECO_SOURCES = constraints flow/config.mk flow/cts.mk flow/tech_setup.tcl flow/layer_rc.tsv \
+# A round's sources are the scripts that its sessions read, the flow settings and the kit settings
+# that the set-up writes. Changes to the stages before it reach it through its input database. A
+# script that a round comes to read must join this list.
+ECO_SOURCES = constraints flow/config.mk flow/cts.mk $(TECH)/setup.mk $(TECH)/layer_rc.tcl \
 	$(addprefix flow/,eco_route.tcl eco_detail_route.tcl eco_stage.tcl eco_vt.tcl extract.tcl \
 	timing_summary.tcl legalise.tcl power_eco.tcl sram_clock.tcl port_clock.tcl clock_eco.tcl)
 
@@ -243,6 +247,7 @@ flow-correlation: tech
 
 # Each table comes from its stage's database and lists every endpoint, so that the final table's
 # worst endpoints are all found in it. The placement table reads the clocks as ideal, as placement did.
+# With STAGE_MARGINS_WRITE=flow/stage_margins.tsv the margins that the tables need are written there.
 stage-margins: tech
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=3_5_place_dp_endpoint_slack \
 		SCL_STAGE=3_5_place_dp SCL_PARASITICS=placement
@@ -252,7 +257,8 @@ stage-margins: tech
 		SCL_STAGE=5_1_grt SCL_PARASITICS=global_routing
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_endpoint_slack.tcl RUN_LOG_NAME_STEM=6_final_endpoint_slack \
 		SCL_STAGE=6_final SCL_PARASITICS=spef SCL_DB=$(FINAL_DB) SCL_SPEF_SLOW=$(FINAL_SPEF) SCL_SPEF_FAST=$(FINAL_SPEF)
-	python3 scripts/stage_margins.py --final $(REPORTS)/6_final_endpoint_slack.tsv --margins $(STAGE_MARGINS_FILE) $(STAGE_TABLES)
+	python3 scripts/stage_margins.py --final $(REPORTS)/6_final_endpoint_slack.tsv --margins $(STAGE_MARGINS_FILE) \
+		$(if $(STAGE_MARGINS_WRITE),--write $(STAGE_MARGINS_WRITE)) $(STAGE_TABLES)
 
 flow-checks-test:
 	FLOW_CHECKS_TEST_DIR=$(BUILD)/flow_checks_test bash tests/flow_checks_test.sh

@@ -15,6 +15,16 @@ proc fail {message} {
     exit 1
 }
 
+# Write a file only where its content changes
+# The ECO rounds compare the dates of the files that they read, so an output that is written
+# again unchanged must keep its date.
+proc write_text {path text} {
+    if {[file exists $path] && [read_text $path] eq $text} { return }
+    set channel [open $path wb]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 proc read_text {path} {
     set channel [open $path rb]
     set data [read $channel]
@@ -132,34 +142,37 @@ foreach layer {2 3 4 5 6 7 8 9} {
     }
 }
 lappend layer_rc "set_wire_rc -clock -layer M5"
-set channel [open $out/layer_rc.tcl w]
-puts $channel "# Layer RC for the flow, written by flow/tech_setup.tcl"
-puts $channel [join $layer_rc \n]
-close $channel
+write_text $out/layer_rc.tcl "# Layer RC for the flow, written by flow/tech_setup.tcl\n[join $layer_rc \n]\n"
 
 # Stage margins
 # Setup margin in ps taken off each stage's slack before it is compared with the extracted slack
-# at the 200 worst endpoints. They start at zero and are set from the slack reports of the final run.
-set margins {floorplan 0 place 0 cts 0 grt 0 route 0}
-set channel [open $out/stage_margins.tcl w]
-puts $channel "# Stage margins in ps, written by flow/tech_setup.tcl"
-puts $channel "set ::stage_margins {$margins}"
-close $channel
+# at the 200 worst endpoints, from flow/stage_margins.tsv.
+set margins {}
+foreach line [split [read_text [file join [file dirname [info script]] stage_margins.tsv]] \n] {
+    if {$line eq "" || [string match #* $line] || $line eq "stage\tmargin_ps"} continue
+    if {![regexp {^(floorplan|place|cts|grt|route)\t([0-9]+(\.[0-9]+)?)$} $line - stage margin] || [dict exists $margins $stage]} {
+        fail "unparsed line in flow/stage_margins.tsv: $line"
+    }
+    dict set margins $stage $margin
+}
+foreach stage {floorplan place cts grt route} {
+    if {![dict exists $margins $stage]} { fail "no $stage margin in flow/stage_margins.tsv" }
+}
+write_text $out/stage_margins.tcl "# Stage margins in ps, written by flow/tech_setup.tcl\nset ::stage_margins {$margins}\n"
 
 # Make settings
-set channel [open $out/setup.mk w]
-puts $channel "# Kit settings for the flow, written by flow/tech_setup.tcl"
-puts $channel "DONT_USE_CELLS = [join $dont_use]"
-puts $channel "CTS_BUF_LIST = [join $clock_buffers]"
-puts $channel "CLOCK_GATE_CELLS = [join $clock_gates]"
-puts $channel "TIEHI_CELL_AND_PORT = $tie(hi)"
-puts $channel "TIELO_CELL_AND_PORT = $tie(lo)"
-puts $channel "TAP_CELL_NAME = $tap"
-puts $channel "FILL_CELLS = [join $fillers]"
-puts $channel "HOLD_BUF_CELL = [require BUFx2_ASAP7_75t_$primary]"
-puts $channel "LAYER_PARASITICS_FILE = [file normalize $out/layer_rc.tcl]"
-puts $channel "STAGE_MARGINS_FILE = [file normalize $out/stage_margins.tcl]"
-close $channel
+set settings [list "# Kit settings for the flow, written by flow/tech_setup.tcl"]
+lappend settings "DONT_USE_CELLS = [join $dont_use]"
+lappend settings "CTS_BUF_LIST = [join $clock_buffers]"
+lappend settings "CLOCK_GATE_CELLS = [join $clock_gates]"
+lappend settings "TIEHI_CELL_AND_PORT = $tie(hi)"
+lappend settings "TIELO_CELL_AND_PORT = $tie(lo)"
+lappend settings "TAP_CELL_NAME = $tap"
+lappend settings "FILL_CELLS = [join $fillers]"
+lappend settings "HOLD_BUF_CELL = [require BUFx2_ASAP7_75t_$primary]"
+lappend settings "LAYER_PARASITICS_FILE = [file normalize $out/layer_rc.tcl]"
+lappend settings "STAGE_MARGINS_FILE = [file normalize $out/stage_margins.tcl]"
+write_text $out/setup.mk "[join $settings \n]\n"
 
 puts "tech_setup: [llength $dont_use] cells barred, [llength $clock_buffers] clock buffers, [llength $clock_gates] clock gates, [llength $fillers] fillers"
-puts "tech_setup: wrote $out/setup.mk, layer_rc.tcl and stage_margins.tcl"
+puts "tech_setup: setup.mk, layer_rc.tcl and stage_margins.tcl up to date in $out"

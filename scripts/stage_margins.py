@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--margins", required=True, help="stage margins file of the technology set-up")
     parser.add_argument("--limit", type=float, default=20.0, help="ps")
     parser.add_argument("--count", type=int, default=200, help="worst endpoints per clock and corner")
+    parser.add_argument("--write", help="stage margins table to write with the margins that the stage tables need")
     parser.add_argument("stage_tables", nargs="+")
     args = parser.parse_args()
     problems = []
@@ -108,6 +109,7 @@ def main():
     # is left unresolved otherwise, which also fails.
     print(f"{'stage':<14} {'corner':<6} {'clock':<8} {'margin':>6} {'matched':>7} {'worst':>9} {'over':>5} {'unlisted':>8}")
     failures = 0
+    needed_by_key = {}
     for path in args.stage_tables:
         groups, names = read_table(path, problems)
         stage = os.path.basename(path).removesuffix("_endpoint_slack.tsv")
@@ -122,6 +124,7 @@ def main():
             problems.append(f"{path}: lists {corner} {clock}, which the extracted table has not")
         needed = -math.inf
         mismatches = []
+        unlisted_counts = []
         for corner, clock in sorted(worst):
             listed = groups.get((corner, clock), {})
             largest = max((slack for slack, _ in listed.values()), default=None)
@@ -153,6 +156,7 @@ def main():
                     bounded = is_bound
             shown = "-" if worst_difference is None else f"{'>=' if bounded else ''}{worst_difference:+.1f}"
             print(f"{stage:<14} {corner:<6} {clock:<8} {margin:6g} {matched:7d} {shown:>9} {over:5d} {unlisted:8d}")
+            unlisted_counts.append(len(worst[(corner, clock)]) - matched)
             if over or unlisted:
                 failures += 1
         if mismatches:
@@ -161,6 +165,31 @@ def main():
         if needed > margin:
             print(f"stage_margins: {stage}: the {key} margin must be at least {needed:.1f} ps "
                   f"to clear the endpoints that it lists")
+        needed_by_key[key] = max(needed_by_key.get(key, -math.inf), needed)
+        if args.write and any(count for count in unlisted_counts):
+            problems.append(f"{path}: endpoints are unlisted, so no margin can be set from it")
+
+    # Write the margins that the stages need, rounded up to 5 ps
+    # A stage without a table keeps its margin.
+    if args.write:
+        if problems:
+            print(f"stage_margins: {args.write} not written")
+        else:
+            written = {}
+            for key, margin in margins.items():
+                if key in needed_by_key:
+                    margin = 5.0 * math.ceil(max(0.0, needed_by_key[key]) / 5.0 - 1e-9)
+                written[key] = margin
+            with open(args.write, "w") as table:
+                table.write("# Stage margins in ps\n")
+                table.write(f"# Written by scripts/stage_margins.py --write from {os.path.basename(args.final)} and "
+                            f"{' '.join(os.path.basename(path) for path in args.stage_tables)}, "
+                            f"{args.count} worst endpoints, limit {args.limit:g} ps\n")
+                table.write("stage\tmargin_ps\n")
+                for key, margin in written.items():
+                    table.write(f"{key}\t{margin:g}\n")
+            print(f"stage_margins: wrote {args.write}: {written}")
+            return 0
 
     # Report
     print(f"Differences in ps are the stage's slack less its margin, minus the extracted slack, limit +{args.limit:g}.")

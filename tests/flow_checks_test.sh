@@ -167,6 +167,44 @@ echo "set ::stage_margins {floorplan 0 cts 0}" > "$work/margins_no_place.tcl"
 run_case margin_no_key fail "no margin for stage 3_5_place_dp" $margins --final "$work/final.tsv" \
     --margins "$work/margins_no_place.tcl" "$work/good/3_5_place_dp_endpoint_slack.tsv"
 
+# Margins written from the stage tables
+# The optimistic endpoint lies 35 ps over the extracted slack, so placement needs 15 ps.
+echo "flow_checks_test: stage margins written from the tables"
+run_case margin_write pass "stage_margins: wrote" $margins --final "$work/final.tsv" --margins "$work/margins_zero.tcl" \
+    --write "$work/written.tsv" "$work/optimistic/3_5_place_dp_endpoint_slack.tsv" "$work/good/4_1_cts_endpoint_slack.tsv"
+expect margin_write_place $(grep -qxP "place\t15" "$work/written.tsv" && echo 1 || echo 0) "place margin 15 ps"
+expect margin_write_cts $(grep -qxP "cts\t0" "$work/written.tsv" && echo 1 || echo 0) "cts margin 0 ps"
+mkdir -p "$work/rewritten"
+write_margins 15 > "$work/margins_fifteen.tcl"
+write_stage "$work/final.tsv" 3_5_place_dp 5.0 15 "fast clk_mem u_core.r3_reg/D" 35.0 > "$work/rewritten/3_5_place_dp_endpoint_slack.tsv"
+run_case margin_written_pass pass "stage_margins: PASS" $margins --final "$work/final.tsv" --margins "$work/margins_fifteen.tcl" \
+    "$work/rewritten/3_5_place_dp_endpoint_slack.tsv"
+
+rm -f "$work/written_bad.tsv"
+run_case margin_write_unparsed fail "not written" $margins --final "$work/final.tsv" --margins "$work/margins_zero.tcl" \
+    --write "$work/written_bad.tsv" "$work/unparsed/3_5_place_dp_endpoint_slack.tsv"
+expect margin_write_unparsed_file $([ ! -e "$work/written_bad.tsv" ] && echo 1 || echo 0) "no margins written"
+
+run_case margin_write_unlisted fail "endpoints are unlisted" $margins --final "$work/final.tsv" --margins "$work/margins_zero.tcl" \
+    --write "$work/written_bad.tsv" "$work/unlisted/3_5_place_dp_endpoint_slack.tsv"
+
+# The set-up on a bad margins table
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+if [ -d "$platform" ]; then
+    echo "flow_checks_test: technology set-up on bad stage margins"
+    mkdir -p "$work/setup/flow"
+    cp "$root/flow/tech_setup.tcl" "$root/flow/layer_rc.tsv" "$work/setup/flow/"
+    grep -v "^place" "$root/flow/stage_margins.tsv" > "$work/setup/flow/stage_margins.tsv"
+    printf 'place\tten\n' >> "$work/setup/flow/stage_margins.tsv"
+    run_case setup_margin_unparsed fail "unparsed line in flow/stage_margins.tsv" \
+        tclsh "$work/setup/flow/tech_setup.tcl" "$platform" "$work/setup/out" LVT RVT SLVT
+    grep -v "^place" "$root/flow/stage_margins.tsv" > "$work/setup/flow/stage_margins.tsv"
+    run_case setup_margin_missing fail "no place margin" \
+        tclsh "$work/setup/flow/tech_setup.tcl" "$platform" "$work/setup/out" LVT RVT SLVT
+else
+    expect setup_platform 0 "no platform at $platform"
+fi
+
 # OpenROAD scripts on missing inputs
 # Each must stop before loading anything and leave no table from an earlier run behind.
 if command -v openroad > /dev/null; then
