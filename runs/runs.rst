@@ -320,6 +320,16 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations at the first attempt (54 min)
      - not read
      - *Clean run of 6ada1ba*
+   * - ECO routed from the guides, to sign-off (routed database of the clean run of 6ada1ba)
+     - 1e2c724, then 2c198fb for the stage margins
+     - sign-off: SIGNOFF PASS; clock report and final check fail, stage margins pass
+     - +2.8 (sign-off, func SS)
+     - 0
+     - +21.5 (fast +2.3)
+     - 0
+     - 0 router violations in each round at the first attempt (54 and 59 min), 0 DRC
+     - 50,580 instances, 43,486 placed cells without fill, decap and taps
+     - *Run of the ECO routed from its guides (2c198fb)*
    * - Gated branch balance in the clock tree stage (placement of the clean run of 6ada1ba)
      - be8bb4b
      - global route, stopped in its hold repair

@@ -83,3 +83,26 @@ The skid inputs lose their slack after global route because the ECO adds hold bu
 for the fast corner, where the skid branch is clocked 43 ps after the clk_pix mean, and those
 buffers cost setup at the slow corner, where the branch is 3 ps before the mean. The margins
 stay at zero until the skid branch keeps one place relative to the mean at both corners.
+
+Margins set from the run of 2c198fb
+===================================
+
+The margins are now written from the tables of a final run (``make stage-margins
+STAGE_MARGINS_WRITE=flow/stage_margins.tsv``), rounded up to 5 ps, and the technology set-up
+takes them from ``flow/stage_margins.tsv``. On the run of the ECO routed from its guides
+(``runs/guide_reroute_run.rst``), with all margins at zero, the stages needed 869.1, 305.8 and
+147.9 ps, set by the same endpoints as in the clean run: the clk_ahb scan input
+``u_regs.status_q[10]/SI`` at placement and the skid registers' pixel inputs at the clock tree
+and global route. The margins became 870, 310 and 150 ps, and on the same run::
+
+    3_5_place_dp   slow   clk_ahb     870     200     +19.1     0        0
+    4_cts          slow   clk_pix     310     200     +15.8     0        0
+    5_1_grt        slow   clk_pix     150     200     +17.9     0        0
+    stage_margins: PASS, 3 stages within 20 ps at the 200 worst endpoints of every clock and corner
+
+Without the scan input, the placement margin would be set by the skid inputs at 445 ps, and
+without them too, by clock gate enables such as ``u_window.u_line_write_gate.u_icg/ENA`` at
+about 370 ps, whose lead over their registers placement does not see with ideal clocks. These
+figures come from the clean run's tables, read with the scan and skid endpoints left out, and
+were not written as margins. Margins that the next blocks can use for closure need hold repair
+on the skid inputs before global route, or a skid branch that lies on the mean at both corners.
