@@ -160,6 +160,31 @@ paths. The set-up wrote them again with this folder's paths and otherwise the sa
 their dates were set back to the copies' dates, so that the ECO rounds, which compare dates,
 were kept.
 
+Hand-off views
+==============
+
+``make views NUM_CORES=4`` wrote the hand-off views of this database in 5 min. The sizes
+differ from the clean run's by under 1%, and the timing models give ``quad_valid`` the same
+clock to output at 1.44 fF, 438.0 ps (slow) and 254.0 ps (fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size (bytes)
+   * - ``discovery_scl.gds``
+     - 74,416,876
+   * - ``discovery_scl.lef``
+     - 201,819
+   * - ``discovery_scl.v``
+     - 5,432,526
+   * - ``discovery_scl_slow.spef`` and ``discovery_scl_fast.spef``
+     - 86,223,377 each
+   * - ``discovery_scl_func.sdc`` and ``discovery_scl_shift.sdc``
+     - 548,098 and 550,329
+   * - ``discovery_scl_slow.lib`` and ``discovery_scl_fast.lib``
+     - 1,080,613 and 1,077,934
+
 Run time
 ========
 

@@ -1,0 +1,259 @@
+==================================
+Discovery-SCL integration notes
+==================================
+
+``discovery_scl`` is delivered as one hardened block on ASAP7: a die of 265.680 x 166.050 um
+with its own power grid up to M9, signals on M1 to M7, and the display DMA's frame-buffer bus
+passing through it from the west edge to the east edge. These notes give you what the top
+needs to place, supply, clock and time it. The ports and their behaviour are given in the
+document *Discovery-SCL interface*, and the function, floorplan and clock plan in the
+document *Discovery-SCL specification*.
+
+Unless a section names another database, every figure here comes from the database of record
+named in the README's status table, and the hand-off views come from ``make views`` on that
+database.
+
+Views
+=====
+
+``make views`` writes the views of the final database to ``build/discovery_scl/handoff``. It
+fails if any view is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``discovery_scl.gds``
+     - The layout, with the SRAMs and the standard cells merged in
+   * - ``discovery_scl.lef``
+     - Abstract with the pins, the supply straps as pins, and every layer that the block
+       uses blocked over the whole outline
+   * - ``discovery_scl.v``
+     - Netlist without fill, decap and tap cells
+   * - ``discovery_scl_slow.spef``, ``discovery_scl_fast.spef``
+     - Extracted parasitics. The kit has one RC corner, so the two files are the same
+   * - ``discovery_scl_func.sdc``, ``discovery_scl_shift.sdc``
+     - Each mode's constraints as OpenSTA writes them after the clock tree, with propagated
+       clocks and each port budget's reference register
+   * - ``discovery_scl_slow.lib``, ``discovery_scl_fast.lib``
+     - Timing models of the func mode, one for each corner
+
+Each timing model is written in an OpenROAD session that has only its own corner loaded.
+With both corners loaded, the fast model took the slow corner's clock-to-output delays, which
+would hide hold misses at the top. The models are written from constraints without
+``set_driving_cell``, because the driving cell of the clock ports would otherwise be counted
+into every arc. The slow model gives ``quad_valid`` 438.0 ps of clock to output at 1.44 fF,
+and the fast model 254.0 ps.
+
+Outline and pins
+================
+
+The outline is fixed at RTL freeze: die 265.680 x 166.050 um (44,116 um2), core 263.520 x
+163.890 um, long side east-west. The abstract blocks M1 to M9 over the whole outline, so the
+top routes no signal across the block. The bus that crosses the block does so through its own
+two register stages on ``clk_mem``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``clk_pix``, ``clk_mem``, ``clk_ahb``
+     - north
+     - M5
+     - x = 132.3, 131.4 and 133.3
+   * - ``pix_data``, ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_ready``, ``rst_pix_n``
+     - north
+     - M5
+     - x = 111.6 to 116.0, and ``rst_pix_n`` at 134.3
+   * - ``ahb_*`` (85 ports)
+     - north
+     - M5
+     - x = 65.6 to 82.1
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - x = 231.9 to 235.2
+   * - ``quad_top``, ``quad_bot``, ``quad_valid``, ``quad_sof``, ``quad_eol``, ``quad_ready``
+     - south
+     - M5
+     - x = 124.9 to 140.8
+   * - ``dma_in[543:0]``
+     - west
+     - M4
+     - y = 83.8 to 162.0
+   * - ``dma_out[543:0]``
+     - east
+     - M4
+     - y = 83.8 to 162.0, ``dma_out[i]`` level with ``dma_in[i]``
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are pins on M9, as straps 1.6 um wide that run north-south from y = 1.071
+to 164.979 um, alternating at a pitch of 21.6 um for each rail. M9 is the kit's top layer, so
+the top's grid joins the block on M9 directly, with its own M9 straps over the block's or with
+bumps placed on them.
+
+The block's static drop, with 2.5 mW taken for each SRAM and every M9 strap fed along its
+length, is 1.66% on VDD and 1.12% on VSS. The specification allows 2% a rail in all, and the
+drops of the levels add, so the top's grid and bumps have 0.34% of VDD and 0.88% of VSS left
+over the block. Power on the workload is 59.38 mW at the typical corner, with the SRAMs'
+part an estimate.
+
+Clocks
+======
+
+The three clocks are asynchronous, and each enters on its own pin at the north edge. The
+block's constraints count every port budget from the mean clock arrival at the block's
+registers, not from the clock pin. An input budget of 370 ps thus means that the data arrives
+370 ps after the edge reaches the registers of that clock. The constraints name, for each
+interface, the register whose arrival stands for the mean (``-reference_pin``), and the
+registers on each port lie within 5% of the period of that mean at both corners.
+
+.. list-table:: Clock arrival at the registers, extracted layout, ps
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow, min
+     - Slow, mean
+     - Slow, max
+     - Fast, min
+     - Fast, mean
+     - Fast, max
+   * - ``clk_pix``
+     - 7,050
+     - 283.4
+     - 352.0
+     - 492.8
+     - 171.0
+     - 212.9
+     - 316.8
+   * - ``clk_mem``
+     - 1,088
+     - 285.9
+     - 295.1
+     - 303.4
+     - 181.0
+     - 188.9
+     - 195.8
+   * - ``clk_ahb``
+     - 119
+     - 222.4
+     - 250.1
+     - 295.3
+     - 128.6
+     - 157.3
+     - 191.1
+
+The SRAM clock pins come before their registers (41.9 to 95.5 ps at the slow corner), and
+the two bus columns of ``clk_mem`` arrive within 7.2 ps of each other at the slow corner and
+4.2 ps at the fast one. Every minimum input and output delay of the block's constraints is 0
+at the mean arrival. The timing models give each input's setup and hold and each output's
+delay against the clock at the block's pin, with the tree inside the block included, so at the
+top you time the block's ports from its clock pins like those of any other cell.
+
+Scan
+====
+
+``shift`` runs every clock at 100 MHz with ``scan_en`` and ``test_mode`` high. Each chain
+begins at ``scan_in[n]`` and ends at ``scan_out[n]``. The kit's scan flop has only an inverting
+output, so each chain inverts its data once for every flop and inverter on its way.
+``make scan-flush`` writes each chain's order to ``build/scan_flush/chain_order.txt`` and its
+length, clock and inversion to ``build/scan_flush/chains.txt``, and flushes a pattern through
+every chain of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0 to 4
+     - ``clk_pix``
+     - 1,410 each
+     - as shifted in
+   * - 5
+     - ``clk_mem``, west bus column
+     - 544
+     - as shifted in
+   * - 6
+     - ``clk_mem``, east bus column
+     - 544
+     - as shifted in
+   * - 7
+     - ``clk_ahb``
+     - 119
+     - inverted
+
+No chain crosses a clock domain. In ``func`` the constraints hold ``scan_en`` and
+``test_mode`` low, and in ``shift`` every port has 30% of the 10 ns period.
+
+Technology set-up
+=================
+
+``flow/tech_setup.tcl`` runs against the installed kit at build time and writes
+``build/tech``. It only restricts the kit: the cells that the flow may not use, the clock
+buffers, the tie, tap and filler cells, the layer RC of the flow's estimates and the stage
+margins. The kit's rule decks apply unchanged. You adopt the set-up by running the same script
+against your own kit installation.
+
+Layer RC
+--------
+
+M1 and the vias keep the platform's values. M2 to M9 take their resistance per micron from the
+kit's extraction rules at the minimum width. M2 to M7 take their capacitance per micron from
+``flow/layer_rc.tsv``, which holds OpenRCX's figures on this block's routed layout, coupling
+included. Clock wires are estimated on M5, where the tree is routed. ``make flow-correlation``
+compares the flow's figures of each layer with OpenRCX on the final layout. On the database of
+record R is equal on every layer and C lies within 2.5% at both corners, against the
+specification's 5%.
+
+Stage margins
+-------------
+
+A stage margin is taken off a stage's reported setup slack to predict the extracted slack of
+the final layout. ``make stage-margins`` lists every setup endpoint of the placement, clock
+tree and global route databases and compares them with the final layout at its 200 worst
+endpoints of every clock and corner. No stage's slack less its margin may then be more
+optimistic than the extracted slack by over 20 ps. With ``STAGE_MARGINS_WRITE`` set, the same
+target writes the margins that the tables need, rounded up to 5 ps, to
+``flow/stage_margins.tsv``, from which the set-up takes them.
+
+.. list-table:: Stage margins, ps
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Endpoint that sets it
+   * - floorplan
+     - 0
+     - no table
+   * - place
+     - 870
+     - ``u_regs.status_q[10]/SI`` (clk_ahb scan input), 2,282.7 at placement and 1,393.6
+       extracted
+   * - cts
+     - 310
+     - ``u_window.skid_main[3]/D`` (pixel input), 330.7 at the clock tree and 4.9 extracted
+   * - grt
+     - 150
+     - ``u_window.skid_main[6]/D`` (pixel input), 182.2 at global route and 14.3 extracted
+   * - route
+     - 0
+     - no table, since the final layout is the routed one
+
+The margins are large because a few groups of endpoints gain delay after the stage that
+reports them. The placement stage times the clocks as ideal, so a clock gate's enable, which
+the tree reaches earlier than its registers, loses that lead only later. The hold buffers
+that the later stages and the ECO add for the fast corner, on scan inputs and on the pixel
+inputs into the skid registers, cost setup at the slow corner. When you adopt the margins,
+read a stage's slack less its margin as a bound on the final slack, not as a target that
+repair must reach.
