@@ -40,9 +40,9 @@ fails if any view is missing or empty.
    * - ``discovery_scl_slow.lib``, ``discovery_scl_fast.lib``
      - Timing models of the func mode, one for each corner
 
-Each timing model is written in an OpenROAD session that has only its own corner loaded.
-With both corners loaded, the fast model took the slow corner's clock-to-output delays, which
-would hide hold misses at the top. The models are written from constraints without
+Each timing model is written in an OpenROAD session that has only its own corner loaded,
+because with both corners loaded a fast model can take the slow corner's clock-to-output
+delays, which would hide hold misses at the top. The models are written from constraints without
 ``set_driving_cell``, because the driving cell of the clock ports would otherwise be counted
 into every arc. The slow model gives ``quad_valid`` 438.0 ps of clock to output at 1.44 fF,
 and the fast model 254.0 ps.
@@ -114,7 +114,7 @@ block's constraints count every port budget from the mean clock arrival at the b
 registers, not from the clock pin. An input budget of 370 ps thus means that the data arrives
 370 ps after the edge reaches the registers of that clock. The constraints name, for each
 interface, the register whose arrival stands for the mean (``-reference_pin``), and the
-registers on each port lie within 5% of the period of that mean at both corners.
+registers on each port lie within 5% of the period of that mean at every corner.
 
 .. list-table:: Clock arrival at the registers, extracted layout, ps
    :header-rows: 1
