@@ -106,3 +106,37 @@ about 370 ps, whose lead over their registers placement does not see with ideal 
 figures come from the clean run's tables, read with the scan and skid endpoints left out, and
 were not written as margins. Margins that the next blocks can use for closure need hold repair
 on the skid inputs before global route, or a skid branch that lies on the mean at both corners.
+
+Skid branches hung early at global route (probe)
+================================================
+
+A scratch change, not kept, hung each gated branch of input port registers 15 ps before the
+clk_pix mean at global route, after the port register moves, so that the pixel inputs would
+need fewer hold buffers. It ran from the clock tree database of the clean run of 6ada1ba,
+through global route and its repair. Before the move the skid branches lay +1.6 and -3.4 ps
+from the mean at their worse corner, and the step also moved ``band[0].u_capture_b_gate``
+(120 registers, +34.2 ps) 50 ps earlier:
+
+.. list-table:: Global route with and without the probe
+   :header-rows: 1
+
+   * - Figure
+     - Clean run
+     - Probe
+   * - hold cells after global route repair
+     - 4,328
+     - 4,136
+   * - clk_pix setup, slow
+     - +18.7
+     - +16.0
+   * - worst skid register input, slow setup
+     - +46.1 (``skid_spare[3]``)
+     - +1.1 (``skid_main[0]``)
+
+The skid inputs lost setup instead of gaining it, and the cause was not traced. On the final
+layout of the run of 2c198fb, the path from ``pix_data[5]`` to ``skid_main[5]`` has seven hold
+buffers: one is already in the clock tree database, and the other six come from the repair at
+global route. One of them sits after the gate that merges the pixel input with the spare
+register, so it serves the spare-to-main path as well. At the fast corner that path still has
+116.5 ps of hold slack on the final layout, and the spare-to-main path into the same register
+41.9 ps, so part of those buffers could go.
