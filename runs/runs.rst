@@ -330,6 +330,16 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations in each round at the first attempt (54 and 59 min), 0 DRC
      - 50,580 instances, 43,486 placed cells without fill, decap and taps
      - *Run of the ECO routed from its guides (2c198fb)*
+   * - Skid branches hung early at global route (clock tree of the clean run of 6ada1ba, probe)
+     - 2c198fb with a scratch change
+     - global route with its repair
+     - +16.0
+     - 0
+     - +29.1 (fast +10.0)
+     - not read
+     - not routed
+     - worst skid input +1.1 against +46.1 without the change, so it was not kept
+     - *Stage margins on the database of record*
    * - Gated branch balance in the clock tree stage (placement of the clean run of 6ada1ba)
      - be8bb4b
      - global route, stopped in its hold repair

@@ -135,8 +135,8 @@ from the mean at their worse corner, and the step also moved ``band[0].u_capture
 
 The skid inputs lost setup instead of gaining it, and the cause was not traced. On the final
 layout of the run of 2c198fb, the path from ``pix_data[5]`` to ``skid_main[5]`` has seven hold
-buffers: one is already in the clock tree database, and the other six come from the repair at
-global route. One of them sits after the gate that merges the pixel input with the spare
+buffers: one is already in the clock tree database, and the other six are added in the
+global route stage. One of them sits after the gate that merges the pixel input with the spare
 register, so it serves the spare-to-main path as well. At the fast corner that path still has
 116.5 ps of hold slack on the final layout, and the spare-to-main path into the same register
 41.9 ps, so part of those buffers could go.
