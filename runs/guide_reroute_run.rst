@@ -202,6 +202,6 @@ Run time
    * - fill, GDS, sign-off and project checks
      - 26 min
 
-A run of 2c198fb from a clean checkout would thus take about 6 h 51 min on 14 threads, if its
+A run of 2c198fb from a clean checkout would thus take about 6 h 49 min on 14 threads, if its
 stages repeat the clean run's, as they did in earlier runs at a fixed thread count. That has not
 been run in one piece.

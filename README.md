@@ -26,7 +26,7 @@ up to that point are the same at 2c198fb, and ran `make signoff NUM_CORES=14` fr
 folder of its own. Each ECO round routed the whole block from its guides in one attempt (54 and
 59 min), and the third round was passed over. The stage margins were then set from the run's own
 tables, and the same command, which kept every stage, ran sign-off again with them. A run from a
-clean checkout would take about 6 h 51 min on 14 threads, from the two runs' parts
+clean checkout would take about 6 h 49 min on 14 threads, from the two runs' parts
 (`runs/guide_reroute_run.rst`). Figures are from that run, recorded in
 `runs/guide_reroute_run.rst`, `runs/signoff.csv` and `runs/worst_paths.txt`, unless the run
 column names another record. The RTL is frozen at commit 549e25b with the outline below.
