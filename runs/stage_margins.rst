@@ -90,7 +90,7 @@ Margins set from the run of 2c198fb
 The margins are now written from the tables of a final run (``make stage-margins
 STAGE_MARGINS_WRITE=flow/stage_margins.tsv``), rounded up to 5 ps, and the technology set-up
 takes them from ``flow/stage_margins.tsv``. On the run of the ECO routed from its guides
-(``runs/guide_reroute_run.rst``), with all margins at zero, the stages needed 869.1, 305.8 and
+(*Run of the ECO routed from its guides (2c198fb)*), with all margins at zero, the stages needed 869.1, 305.8 and
 147.9 ps, set by the same endpoints as in the clean run: the clk_ahb scan input
 ``u_regs.status_q[10]/SI`` at placement and the skid registers' pixel inputs at the clock tree
 and global route. The margins became 870, 310 and 150 ps, and on the same run::
