@@ -104,3 +104,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8020
+
+# Outline fixed at RTL freeze: die 265.680 x 166.050 um
+[[goal]]
+figure = "die_area_um2"
+min = 44115
+max = 44117
