@@ -132,7 +132,7 @@ run_case margin_good pass "stage_margins: PASS" $margins --final "$work/final.ts
     "$work/good/3_5_place_dp_endpoint_slack.tsv" "$work/good/4_1_cts_endpoint_slack.tsv"
 
 write_stage "$work/final.tsv" 3_5_place_dp 5.0 0 "fast clk_mem u_core.r3_reg/D" 35.0 > "$work/optimistic/3_5_place_dp_endpoint_slack.tsv"
-run_case margin_optimistic fail "3_5_place_dp +fast +clk_mem +0 +4 +\+35\.0 +1 +0" $margins --final "$work/final.tsv" \
+run_case margin_optimistic fail "3_5_place_dp +fast +0 +8 +\+35\.0 +1 +0 +clk_mem u_core.r3_reg/D" $margins --final "$work/final.tsv" \
     --margins "$work/margins_zero.tcl" "$work/optimistic/3_5_place_dp_endpoint_slack.tsv"
 
 write_stage "$work/final.tsv" 3_5_place_dp 5.0 20 "fast clk_mem u_core.r3_reg/D" 35.0 > "$work/covered/3_5_place_dp_endpoint_slack.tsv"
@@ -145,12 +145,12 @@ run_case margin_mismatch fail "16 rows do not take off the place margin of 20 ps
 # Leave out the endpoint of most slack, whose bound is then under the limit, and then the one of least
 grep -v -P "\tslow\tclk_pix\tu_core.r4_reg/D\t" "$work/good/3_5_place_dp_endpoint_slack.tsv" \
     > "$work/unlisted/3_5_place_dp_endpoint_slack.tsv"
-run_case margin_unlisted fail "3_5_place_dp +slow +clk_pix +0 +3 +\+19\.0 +0 +1$" $margins --final "$work/final.tsv" \
+run_case margin_unlisted fail "3_5_place_dp +slow +0 +7 +\+19\.0 +0 +1 " $margins --final "$work/final.tsv" \
     --margins "$work/margins_zero.tcl" "$work/unlisted/3_5_place_dp_endpoint_slack.tsv"
 
 grep -v -P "\tslow\tclk_pix\tu_core.r1_reg/D\t" "$work/good/3_5_place_dp_endpoint_slack.tsv" \
     > "$work/unlisted/3_5_place_dp_endpoint_slack.tsv"
-run_case margin_unlisted_over fail "3_5_place_dp +slow +clk_pix +0 +3 +>=\+65\.5 +1 +0$" $margins --final "$work/final.tsv" \
+run_case margin_unlisted_over fail "3_5_place_dp +slow +0 +7 +>=\+65\.5 +1 +0 +clk_pix u_core.r1_reg/D$" $margins --final "$work/final.tsv" \
     --margins "$work/margins_zero.tcl" "$work/unlisted/3_5_place_dp_endpoint_slack.tsv"
 
 sed '3s/\t[-0-9.]*$/\t-/' "$work/good/3_5_place_dp_endpoint_slack.tsv" > "$work/unparsed/3_5_place_dp_endpoint_slack.tsv"
@@ -166,6 +166,46 @@ run_case margin_no_final fail "cannot read .*final_none.tsv" $margins --final "$
 echo "set ::stage_margins {floorplan 0 cts 0}" > "$work/margins_no_place.tcl"
 run_case margin_no_key fail "no margin for stage 3_5_place_dp" $margins --final "$work/final.tsv" \
     --margins "$work/margins_no_place.tcl" "$work/good/3_5_place_dp_endpoint_slack.tsv"
+
+# Selection of the worst endpoints over all clocks of a corner
+# A clk_ahb endpoint with far more slack than the others lies outside the worst of its corner, so
+# its optimistic placement slack must not count, but the same endpoint with the least slack must.
+echo "flow_checks_test: worst endpoints of each corner, all clocks together"
+mkdir -p "$work/other_clock" "$work/other_clock_worst" "$work/missing"
+{ cat "$work/final.tsv"; printf '6_final\tslow\tclk_ahb\tu_regs.status_q10_reg/SI\t1393.6\t1393.6\n'
+    printf '6_final\tfast\tclk_ahb\tu_regs.status_q10_reg/SI\t1500.0\t1500.0\n'; } > "$work/final_ahb.tsv"
+write_stage "$work/final_ahb.tsv" 3_5_place_dp 19.0 0 "slow clk_ahb u_regs.status_q10_reg/SI" 889.0 \
+    > "$work/other_clock/3_5_place_dp_endpoint_slack.tsv"
+run_case margin_other_clock pass "stage_margins: PASS" $margins --final "$work/final_ahb.tsv" --margins "$work/margins_zero.tcl" \
+    --count 8 "$work/other_clock/3_5_place_dp_endpoint_slack.tsv"
+expect margin_other_clock_share $(grep -q "slow: 8 worst of 9 extracted endpoints.*(clk_ahb 0, clk_mem 4, clk_pix 4)" \
+    "$work/margin_other_clock.log" && echo 1 || echo 0) "clk_ahb has no place among the 8 worst at slow"
+
+run_case margin_write_other_clock pass "stage_margins: wrote" $margins --final "$work/final_ahb.tsv" \
+    --margins "$work/margins_zero.tcl" --count 8 --write "$work/written_other_clock.tsv" \
+    "$work/other_clock/3_5_place_dp_endpoint_slack.tsv"
+expect margin_write_other_clock_place $(grep -qxP "place\t0" "$work/written_other_clock.tsv" && echo 1 || echo 0) \
+    "place margin 0 ps"
+
+sed 's/\tslow\tclk_ahb\tu_regs.status_q10_reg\/SI\t1393.6\t1393.6$/\tslow\tclk_ahb\tu_regs.status_q10_reg\/SI\t10.0\t10.0/' \
+    "$work/final_ahb.tsv" > "$work/final_ahb_worst.tsv"
+write_stage "$work/final_ahb_worst.tsv" 3_5_place_dp 19.0 0 "slow clk_ahb u_regs.status_q10_reg/SI" 889.0 \
+    > "$work/other_clock_worst/3_5_place_dp_endpoint_slack.tsv"
+run_case margin_other_clock_worst fail "3_5_place_dp +slow +0 +8 +\+889\.0 +1 +0 +clk_ahb u_regs.status_q10_reg/SI" \
+    $margins --final "$work/final_ahb_worst.tsv" --margins "$work/margins_zero.tcl" --count 8 \
+    "$work/other_clock_worst/3_5_place_dp_endpoint_slack.tsv"
+
+# Leave out the slow clk_mem endpoint of least slack, fourth worst at its corner, then the clk_pix
+# endpoint of most slack, fifth worst and so outside the four that count
+grep -v -P "\tslow\tclk_mem\tu_core.r1_reg/D\t" "$work/good/3_5_place_dp_endpoint_slack.tsv" \
+    > "$work/missing/3_5_place_dp_endpoint_slack.tsv"
+run_case margin_missing_worst fail "3_5_place_dp +slow +0 +3 +>=\+65\.5 +1 +0 +clk_mem u_core.r1_reg/D" $margins \
+    --final "$work/final.tsv" --margins "$work/margins_zero.tcl" --count 4 "$work/missing/3_5_place_dp_endpoint_slack.tsv"
+
+grep -v -P "\tslow\tclk_pix\tu_core.r4_reg/D\t" "$work/good/3_5_place_dp_endpoint_slack.tsv" \
+    > "$work/missing/3_5_place_dp_endpoint_slack.tsv"
+run_case margin_missing_outside pass "stage_margins: PASS" $margins --final "$work/final.tsv" \
+    --margins "$work/margins_zero.tcl" --count 4 "$work/missing/3_5_place_dp_endpoint_slack.tsv"
 
 # Margins written from the stage tables
 # The optimistic endpoint lies 35 ps over the extracted slack, so placement needs 15 ps.
