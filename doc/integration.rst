@@ -221,39 +221,56 @@ Stage margins
 
 A stage margin is taken off a stage's reported setup slack to predict the extracted slack of
 the final layout. ``make stage-margins`` lists every setup endpoint of the placement, clock
-tree and global route databases and compares them with the final layout at its 200 worst
-endpoints of every clock and corner. No stage's slack less its margin may then be more
-optimistic than the extracted slack by over 20 ps. With ``STAGE_MARGINS_WRITE`` set, the same
-target writes the margins that the tables need, rounded up to 5 ps, to
-``flow/stage_margins.tsv``, from which the set-up takes them.
+tree and global route databases and compares them with the final layout at the 200 endpoints
+of least extracted slack at each corner, all clocks together, as the specification's section
+*Stage margins* defines. No stage's slack less its margin may then be more optimistic than
+the extracted slack by over 20 ps. With ``STAGE_MARGINS_WRITE`` set, the same target writes
+the margins that the tables need, rounded up to 5 ps, to ``flow/stage_margins.tsv``, from
+which the set-up takes them.
+
+The set-up still holds the margins that were written under the earlier reading, which took
+the 200 worst endpoints of each clock and corner. They will be set again from a run of a
+changed flow and confirmed by a second run. The table gives both, with the endpoint that sets
+each margin on the database of record (*Run of the ECO routed from its guides (2c198fb)*),
+all at the slow corner.
 
 .. list-table:: Stage margins, ps
    :header-rows: 1
 
    * - Stage
-     - Margin
-     - Endpoint that sets it
+     - In the set-up
+     - Needed, 200 worst of each corner
+     - Endpoint that sets it (stage and extracted slack)
    * - floorplan
+     - 0
      - 0
      - no table
    * - place
      - 870
-     - ``u_regs.status_q[10]/SI`` (clk_ahb scan input), 2,282.7 at placement and 1,393.6
-       extracted
+     - 444.9 (445)
+     - ``u_window.skid_spare[5]/D`` (pixel input), 474.1 and 9.2
    * - cts
      - 310
-     - ``u_window.skid_main[3]/D`` (pixel input), 330.7 at the clock tree and 4.9 extracted
+     - 305.8 (310)
+     - ``u_window.skid_main[3]/D`` (pixel input), 330.7 and 4.9
    * - grt
      - 150
-     - ``u_window.skid_main[6]/D`` (pixel input), 182.2 at global route and 14.3 extracted
+     - 147.9 (150)
+     - ``u_window.skid_main[6]/D`` (pixel input), 182.2 and 14.3
    * - route
+     - 0
      - 0
      - no table, since the final layout is the routed one
 
-The margins are large because a few groups of endpoints gain delay after the stage that
-reports them. The placement stage times the clocks as ideal, so a clock gate's enable, which
-the tree reaches earlier than its registers, loses that lead only later. The hold buffers
-that the later stages and the ECO add for the fast corner, on scan inputs and on the pixel
-inputs into the skid registers, cost setup at the slow corner. When you adopt the margins,
-read a stage's slack less its margin as a bound on the final slack, not as a target that
-repair must reach.
+At the slow corner the 200 worst endpoints are all on clk_pix (4.9 to 146.8 ps), and at the
+fast corner 180 are bus stage registers on clk_mem and 20 are on clk_pix (246.3 to 320.1 ps).
+The clk_ahb scan input ``u_regs.status_q[10]/SI``, which set the placement margin at 870 ps
+under the earlier reading, has 1,393.6 ps of extracted slack and is not among them.
+
+Every margin is set by the pixel inputs into the skid registers. The hold buffers that the
+clock tree and global route stages add to these paths for the fast corner cost setup at the
+slow corner, about 390 ps on the path that sets the placement margin. Placement also times the
+clocks as ideal, and a clock gate's enable, which the tree reaches earlier than its registers,
+loses that lead only later. Without the skid inputs the placement margin would be set by clock
+gate enables at about 370 ps. When you adopt the margins, read a stage's slack less its margin
+as a bound on the final slack, not as a target that repair must reach.

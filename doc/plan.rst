@@ -1273,3 +1273,22 @@ times the strip's density, and their rows reach only the column's own straps, wh
 the 3 um pitch keeps within 1.5 um of every register. Each SRAM draws about 4.0 mA with
 the added 2.5 mW, which five M5 strap pairs of 0.12 um carry from the M8 mesh to its M4
 stripes.
+
+Stage margins
+=============
+
+Each stage before the route reports setup slack on its own estimates. Placement times the
+clocks as ideal on placement parasitics, the clock tree stage times the built tree on
+placement parasitics, and global route times the tree on the parasitics of its routes. A
+stage margin is taken off that slack so that the result bounds the extracted slack of the
+final layout, and the margins go to the next blocks with the technology set-up. The
+floorplan and route stages have a margin of 0.
+
+The margins are checked on the final run, in the function mode. At each corner at which
+setup is timed (slow and fast), the block's 200 setup endpoints of least extracted slack
+are taken, with all clocks together, so a clock whose every endpoint has more slack than
+the 200th has none among them. At each of these endpoints, no stage's slack less its
+margin may exceed the extracted slack by more than 20 ps. The check fails when an
+endpoint among the 200 is missing from a stage's table, when a table is missing or has a
+line that cannot be read, and when a stage has no margin in the set-up. Margins that are
+written from a run's tables are rounded up to 5 ps.

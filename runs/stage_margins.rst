@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Stage margins on the database of record
-=====================================
+=======================================
 
 The specification asks that, on the final run, no stage's slack less its margin be more
 optimistic than the extracted slack by over 20 ps at the 200 worst endpoints, and the margins
@@ -140,3 +140,134 @@ global route stage. One of them sits after the gate that merges the pixel input 
 register, so it serves the spare-to-main path as well. At the fast corner that path still has
 116.5 ps of hold slack on the final layout, and the spare-to-main path into the same register
 41.9 ps, so part of those buffers could go.
+
+Worst endpoints of each corner on the run of 2c198fb
+====================================================
+
+The specification now reads the requirement as the block's 200 worst setup endpoints by
+extracted slack at each corner, all clocks together, where ``make stage-margins`` took the 200
+worst of each clock and corner. Under the earlier reading the clk_ahb scan input
+``u_regs.status_q[10]/SI``, with 1,393.6 ps of extracted slack, set the placement margin at
+870 ps. ``scripts/stage_margins.py`` was run again on the tables of the database of record of
+the flow at 2c198fb (*Run of the ECO routed from its guides (2c198fb)*), with the margins of
+that run's set-up and ``--write`` to a scratch file. ``flow/stage_margins.tsv`` was not
+changed::
+
+    stage_margins: fast: 200 worst of 18776 extracted endpoints, 246.3 to 320.1 ps (clk_ahb 0, clk_mem 180, clk_pix 20)
+    stage_margins: slow: 200 worst of 18776 extracted endpoints, 4.9 to 146.8 ps (clk_ahb 0, clk_mem 0, clk_pix 200)
+    stage_margins: 3_5_place_dp: place margin 444.9 ps needed, set by slow clk_pix u_window.skid_spare[5]$_DFF_P_/D, 474.1 ps at the stage and 9.2 ps extracted
+    stage_margins: 4_cts: cts margin 305.8 ps needed, set by slow clk_pix u_window.skid_main[3]$_DFF_P_/D, 330.7 ps at the stage and 4.9 ps extracted
+    stage_margins: 5_1_grt: grt margin 147.9 ps needed, set by slow clk_pix u_window.skid_main[6]$_DFF_P_/D, 182.2 ps at the stage and 14.3 ps extracted
+    stage_margins: wrote .../needed.tsv: {'floorplan': 0.0, 'place': 445.0, 'cts': 310.0, 'grt': 150.0, 'route': 0.0}
+
+.. list-table:: Margins needed at the 200 worst endpoints of each corner, ps and share of the clk_pix period
+   :header-rows: 1
+
+   * - Stage
+     - Earlier reading
+     - Needed
+     - Rounded
+     - Share of 925.9 ps
+     - Endpoint that sets it (clk_pix, slow)
+   * - place
+     - 869.1
+     - 444.9
+     - 445
+     - 48.1%
+     - ``u_window.skid_spare[5]/D``, 474.1 at placement, 9.2 extracted
+   * - cts
+     - 305.8
+     - 305.8
+     - 310
+     - 33.5%
+     - ``u_window.skid_main[3]/D``, 330.7 at the clock tree, 4.9 extracted
+   * - grt
+     - 147.9
+     - 147.9
+     - 150
+     - 16.2%
+     - ``u_window.skid_main[6]/D``, 182.2 at global route, 14.3 extracted
+
+Every margin is now set by a pixel input into a skid register. At the fast corner the skid
+inputs need less (201.4, 145.8 and 97.2 ps). Without the skid inputs the margins would be
+369.9 ps (the clock gate enable ``u_window.u_line_write_gate.u_icg/ENA``), 173.7 ps
+(``u_window.band[0].write_enable_b/D``) and 62.5 ps (``u_window.band[2].data_b[34]/D``).
+
+Causes
+------
+
+The worst setup path of each setting endpoint was reported at the slow corner on each stage's
+database, with the stage's parasitics and, from the clock tree on, propagated clocks, in the
+same way as the tables. The difference of a stage's slack from the extracted slack is split
+below into the clock arrivals (the launch reference at the clk_pix mean against the capture
+register), the hold buffers on the path, the other cells and wires, and the setup time. The
+clock part is split again into nominal skew and the 5% OCV derate by dividing the late and
+early arrivals by 1.05 and 0.95. The differences less the 20 ps allowance are the margins.
+
+.. list-table:: Stage slack less extracted slack at the setting endpoints, ps (share of 925.9 ps)
+   :header-rows: 1
+
+   * - Part
+     - place, ``skid_spare[5]``
+     - cts, ``skid_main[3]``
+     - grt, ``skid_main[6]``
+   * - clock skew against ideal or the stage's tree
+     - -4.2 (-0.5%)
+     - -58.0 (-6.3%)
+     - +17.6 (+1.9%)
+   * - clock OCV derate
+     - +35.8 (+3.9%)
+     - +0.9 (+0.1%)
+     - -3.7 (-0.4%)
+   * - hold buffers added after the stage
+     - +390.5 (+42.2%)
+     - +300.5 (+32.5%)
+     - 0
+   * - delay of earlier hold buffers, with later loads and moves
+     - 0
+     - +55.2 (+6.0%)
+     - +106.3 (+11.5%)
+   * - other cells and wires
+     - +36.7 (+4.0%)
+     - +22.1 (+2.4%)
+     - +42.0 (+4.5%)
+   * - setup time
+     - +5.9 (+0.6%)
+     - +5.1 (+0.6%)
+     - +6.0 (+0.6%)
+   * - difference
+     - +464.9 (+50.2%)
+     - +325.8 (+35.2%)
+     - +167.9 (+18.1%)
+
+The parts add up to within 0.3 ps of each difference, from the rounding of the reports.
+
+Placement times the clocks as ideal and carries no hold buffers on the pixel inputs. On the
+final layout the path into ``skid_spare[5]`` has seven, two from the clock tree stage's repair
+and five from the global route stage's, for 390.5 ps. The clocks cost 31.6 ps, nearly all of it
+the OCV derate. The reference register and the skid register share the first three stages of
+the tree, but the input budget gets no reconvergence credit for them (0.0 in the report,
+against 12.7 ps of derate on those stages). Against the clock tree stage, the skid branch lies
+58 ps nearer the clk_pix mean on the final layout, because the global route stage moves the
+port register branches, and that returns 58 ps of the 355.7 ps that the later hold buffers
+cost.
+
+At global route the path into ``skid_main[6]`` already has its six hold buffers. The first ECO
+round's legaliser failed on three cells, two of them SRAM clock gates, and ran again with an
+80 um reach (DPL-0036, then a largest move of 37.8 um). It moved ``hold14145`` and the input buffer ``input721`` 37 um
+west and ``hold10682`` 36 um south, and their loads rose from about 1 fF at global route to
+9 to 16 fF. That added 106.3 ps on the hold buffers and 41.1 ps on the input buffer, 147.4 ps
+of the 167.9 ps.
+
+The wire estimate against extraction can be seen where nothing moved. On the paths into
+``skid_spare[5]`` and ``skid_main[3]`` the slack fell by 38.7 and 45.1 ps from global route to
+the final layout (4.2% and 4.9% of the period), 10.6 and 13.2 ps of it in the clocks. On
+``band[2].data_b[34]``, a register path with no hold buffers, the cells and wires gained
+192.7 ps from placement to the final layout and 82.1 ps after global route.
+
+Not checked: the nominal skew and OCV parts are computed from the derate factors, not from a
+run without derates. The load and wire shares of the cells that the hold buffers drive were
+not separated, and only the three setting endpoints and ``band[2].data_b[34]`` were traced.
+Whether the moved cells were unlocked as neighbours of an SRAM clock gate follows from the
+ECO's legalisation rule and was not traced further. The margins were not written to the set-up
+and no run was made with them.
