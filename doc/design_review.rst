@@ -8,7 +8,8 @@ cases through it step by step (area and pin counts against the floorplan, timing
 across boundaries and corners, the clock and power plans, and the design's own hazards),
 recomputed its budgets, and reported only faults that they could show with a failing
 case. The first review found R1 to R10 and the minor findings M1 to M10. A second review
-of the revised plan found S1 to S5. The specification carries every fix. A test or run
+of the revised plan found S1 to S5. D1 is a deviation of the specification from the
+requirements, given with its reason. The specification carries every fix. A test or run
 marked passes has been run on the design as it stands, as recorded under *Testbench,
 coverage and mutants*, *Placement at full size* and *Routing, GDS and the full sign-off*
 in the run records. A test or run marked fails was run and missed, and the miss stands in
@@ -220,3 +221,14 @@ the sign-off's open items.
      - In output row 0 the axial pass uses D(1/2) in place of D(-1/2) and ignores the
        intermediate line.
      - ``+test=images``, toprow case against the model (passes)
+   * - D1
+     - The requirements put direction flags in the spare bits of the source line words.
+       A line word holds six pixels of 20 bits in 120 of its 128 bits, so eight bits
+       remain, and a three-way decision (A, B or blend) for each of six sites needs
+       at least ten.
+     - deviation
+     - No direction is stored. The spare bits of the line and intermediate words are
+       written zero and never read, and every decision is computed afresh from luma at
+       the site that uses it, in the same pass as its chroma.
+     - ``+test=images`` and ``+test=workload`` against the reference model, which
+       stores no direction and takes every decision from luma (passes)
