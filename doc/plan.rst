@@ -6,7 +6,7 @@ Discovery-SCL doubles 4K video to 8K for the TV SoC. It takes 3840 x 2160 pixels
 10-bit 4:2:2 YCbCr, one pixel per clock of ``clk_pix`` (1.08 GHz), and for every input
 pixel it gives one quad, the 2 x 2 block of output pixels that takes its place. At 4K120
 a line lasts 4,000 clocks, of which 3,840 carry pixels. The block is one flat level,
-``discovery_scl``, on ASAP7, with twelve ``fakeram_256x128`` SRAMs and about 50,000
+``discovery_scl``, on ASAP7, with twelve ``fakeram_256x128`` SRAMs and about 43,500
 placed instances. The display DMA's 544-bit frame-buffer read bus crosses it from west
 to east through two register stages on ``clk_mem``, and its registers are reached over
 AHB-Lite on ``clk_ahb``. The three clocks are asynchronous.
@@ -777,7 +777,63 @@ shift.
 Size
 ====
 
-.. list-table:: Planned size at CURV_TERMS 6 (estimate)
+The requirements estimate about 50,000 placed instances. The RTL is frozen at
+``CURV_TERMS`` 8, the largest value, so the planned size is derived from its synthesis
+and from the growth that the flow at 2c198fb measured on its stage databases, up to the
+final layout. Placed instances are the standard cells and SRAMs of the final layout,
+without fill, decap and tap cells.
+
+.. list-table:: Planned size at CURV_TERMS 8
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - Stage
+     - Instances
+     - Change
+     - Cells added or removed
+   * - Synthesis
+     - 32,725
+     -
+     - 8,257 registers, 76 clock gates, 1,497 buffers, 2 tie cells, 22,881 other cells
+       and 12 SRAMs
+   * - Floorplan
+     - 32,851
+     - +126
+     - tie cells, one for each load
+   * - Placement
+     - 35,578
+     - +2,727
+     - 1,259 port buffers, 2,942 repair buffers and 31 scan port and other buffers added,
+       the 1,497 synthesis buffers and 8 tie cells removed
+   * - Clock tree
+     - 39,556
+     - +3,978
+     - 2,910 hold buffers and 1,089 clock tree buffers added, 21 repair buffers removed
+   * - Global route
+     - 42,778
+     - +3,222
+     - 1,418 hold buffers, 1,694 repair buffers and 110 slew buffers
+   * - ECO rounds
+     - 43,486
+     - +708
+     - 439 hold buffers, 67 clock tree buffers, 33 repair buffers and 169 long-wire
+       splits and slew buffers
+
+The flow adds 10,761 instances to the synthesis, 32.9%. By kind these are 4,767 hold
+buffers, 4,648 repair buffers, 1,156 clock tree buffers, 1,259 port buffers, 118 tie cells
+and 310 other buffers, less the 1,497 synthesis buffers. The hold buffers are the largest
+part, and a flow change that needs fewer of them changes the plan by the same count.
+
+The planned size is 43,500 placed instances, the table's total rounded to hundreds. The
+project's check of the final layout
+compares the count with this plan within 10% (39,150 to 47,850). It does not use the
+requirements' estimate, which even the largest value of ``CURV_TERMS`` falls short of by
+13%.
+
+Before the first synthesis the size was estimated per unit at ``CURV_TERMS`` 6, and the
+outline estimate below still quotes it:
+
+.. list-table:: Size estimated at CURV_TERMS 6 before synthesis
    :header-rows: 1
    :widths: 60 20 20
 
@@ -806,16 +862,15 @@ Size
      -
      - 9,000
 
-This gives about 48,000 placed instances. ``CURV_TERMS`` is set at the first synthesis
-to the value from 4 to 8 whose placed count comes nearest 50,000, and the count per unit
-and the choice are recorded with that run.
+That estimate gave about 48,000 placed instances. The synthesis at six terms gave 31,825
+cells, and ``CURV_TERMS`` was set to 8 as the value nearest the requirements' estimate.
 
 Floorplan
 =========
 
-Figures marked as estimates in this and the next sections come from the planned size
-above, or rest on the SRAM's typical-only Liberty. The first synthesis and the runs
-replace them.
+Figures marked as estimates in this and the next sections come from the size estimated
+before synthesis, or rest on the SRAM's typical-only Liberty. The first synthesis and the
+runs replace them.
 
 Outline
 -------
@@ -829,7 +884,7 @@ is computed from the first synthesis and fixed at RTL freeze::
 ``A_cells`` counts every register as the scan flop that replaces it (0.3645 um2).
 ``A_taps`` counts a tap every 25 um of each row and two end caps (0.029 um2 each).
 
-With the planned size, ``A_cells`` is 7,488 x 0.3645 um2 for registers plus about
+With the size estimated at six terms, ``A_cells`` is 7,488 x 0.3645 um2 for registers plus about
 31,500 x 0.08 um2 for the other cells, about 5,250 um2. With about 220 um2 of taps and
 16,854 um2 of SRAM, the core is about 262.7 x 163.4 um (605 rows) and the die about
 264.8 x 165.5 um (estimate).

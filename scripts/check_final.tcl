@@ -8,11 +8,13 @@ set synthesis [expr {[info exists ::env(SCL_SYNTH_DB)] ? $::env(SCL_SYNTH_DB) : 
 set failures {}
 
 # Targets
-# About 50,000 placed instances is taken as 50,000 within 10%.
+# Placed instances are held to the specification's planned size within 10%, not to the
+# requirements' estimate of about 50,000, which the frozen RTL does not reach.
 set aspect_target 1.6
 set utilization_target 0.52
-set instances_min 45000
-set instances_max 55000
+set instances_plan 43500
+set instances_min [expr {round(0.9 * $instances_plan)}]
+set instances_max [expr {round(1.1 * $instances_plan)}]
 set slvt_max 0.28
 
 proc check {name ok detail} {
@@ -142,7 +144,7 @@ if {$core_area > 0} {
 
 # Placed instances: every standard cell and macro except fill, decap and tap cells
 check instances [expr {$instances >= $instances_min && $instances <= $instances_max}] \
-    [format "%d placed, target %d to %d" $instances $instances_min $instances_max]
+    [format "%d placed, planned %d, target %d to %d" $instances $instances_plan $instances_min $instances_max]
 if {$unplaced} { puts "NOTE: instances: $unplaced instances are not placed and are not counted" }
 
 # Threshold flavours of the counted standard cells

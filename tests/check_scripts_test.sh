@@ -101,20 +101,20 @@ foreach {inst stem} $candidates {
 odb::write_db $db $::env(BAD_DIR)/slvt.odb
 puts "make_bad: slvt.odb has [expr {int(0.40 * $cells) - $needed}] SLVT cells of $cells"
 
-# Add placed buffers up to 60,000 counted instances
+# Add placed buffers up to 50,000 counted instances, over the plan but inside 50,000 within 10%
 set db [load $::env(BAD_FINAL_BASE)]
 set block [[$db getChip] getBlock]
 set count 0
 foreach inst [$block getInsts] { incr count [counted $inst] }
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
-for {set index $count} {$index < 60000} {incr index} {
+for {set index $count} {$index < 50000} {incr index} {
     set inst [odb::dbInst_create $block $buffer extra_buffer_$index]
     $inst setLocation [$core xMin] [$core yMin]
     $inst setPlacementStatus PLACED
 }
 odb::write_db $db $::env(BAD_DIR)/instances.odb
-puts "make_bad: instances.odb has [expr {max($count, 60000)}] counted instances, from $count"
+puts "make_bad: instances.odb has [expr {max($count, 50000)}] counted instances, from $count"
 
 # Narrow the die and the core by 5%
 set db [load $::env(BAD_FINAL_BASE)]
@@ -200,7 +200,7 @@ run_bad final_missing check-final "" "SCL_DB=$work/missing.odb" \
 run_bad final_no_synthesis check-final "" "SCL_DB=$final_db SCL_SYNTH_DB=$work/missing_synth.odb" \
     "^FAIL: start_utilization: no synthesised database"
 run_bad final_slvt check-final "$work/final_good.log" "SCL_DB=$work/slvt.odb" "^FAIL: slvt_share: SLVT (39|40)\."
-run_bad final_instances check-final "$work/final_good.log" "SCL_DB=$work/instances.odb" "^FAIL: instances: 60000 placed"
+run_bad final_instances check-final "$work/final_good.log" "SCL_DB=$work/instances.odb" "^FAIL: instances: 50000 placed"
 run_bad final_outline check-final "$work/final_good.log" "SCL_DB=$work/outline.odb" \
     "^FAIL: outline: core" "^FAIL: start_utilization: 5[4-9]\."
 
