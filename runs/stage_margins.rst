@@ -254,20 +254,23 @@ cost.
 
 At global route the path into ``skid_main[6]`` already has its six hold buffers. The first ECO
 round's legaliser failed on three cells, two of them SRAM clock gates, and ran again with an
-80 um reach (DPL-0036, then a largest move of 37.8 um). It moved ``hold14145`` and the input buffer ``input721`` 37 um
-west and ``hold10682`` 36 um south, and their loads rose from about 1 fF at global route to
-9 to 16 fF. That added 106.3 ps on the hold buffers and 41.1 ps on the input buffer, 147.4 ps
-of the 167.9 ps.
+80 um reach (DPL-0036, then a largest move of 37.8 um). It moved ``hold14145`` and the input
+buffer ``input721`` 37 um west and ``hold10682`` 36 um south, and their loads rose from about
+1 fF at global route to 9 to 16 fF. That added 106.3 ps on the hold buffers and 41.1 ps on the
+input buffer, 147.4 ps of the 167.9 ps. The legaliser may move only the cells that the round
+added, resized or moved and the neighbours of the SRAM clock gates, and none of the three was
+resized.
 
-The wire estimate against extraction can be seen where nothing moved. On the paths into
-``skid_spare[5]`` and ``skid_main[3]`` the slack fell by 38.7 and 45.1 ps from global route to
-the final layout (4.2% and 4.9% of the period), 10.6 and 13.2 ps of it in the clocks. On
-``band[2].data_b[34]``, a register path with no hold buffers, the cells and wires gained
-192.7 ps from placement to the final layout and 82.1 ps after global route.
+The wire estimate against extraction shows on the paths into ``skid_spare[5]`` and
+``skid_main[3]``, whose cell loads changed by less than 3 fF after global route. Their slack
+fell by 38.7 and 45.1 ps from global route to the final layout (4.2% and 4.9% of the period),
+10.6 and 13.2 ps of it in the clocks. On ``band[2].data_b[34]``, a register path with no hold
+buffers, the data path gained 192.7 ps from placement to the final layout and 82.1 ps after
+global route.
 
 Not checked: the nominal skew and OCV parts are computed from the derate factors, not from a
 run without derates. The load and wire shares of the cells that the hold buffers drive were
 not separated, and only the three setting endpoints and ``band[2].data_b[34]`` were traced.
-Whether the moved cells were unlocked as neighbours of an SRAM clock gate follows from the
-ECO's legalisation rule and was not traced further. The margins were not written to the set-up
+That the three moved cells were free to move as neighbours of an SRAM clock gate is inferred
+from that rule and was not traced. The margins were not written to the set-up
 and no run was made with them.
