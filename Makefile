@@ -19,7 +19,7 @@ SOURCE_DATES := $(shell bash scripts/source_dates.sh $(BUILD))
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
 	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair views \
-	worst-paths-test
+	worst-paths-test floorplan-picture
 
 all: place
 
@@ -311,6 +311,18 @@ picture:
 	echo 'read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(BUILD)/picture.def' > $(BUILD)/picture.tcl
 	openroad -exit -no_splash $(BUILD)/picture.tcl
 	klayout -zz -rd def_path=$(BUILD)/picture.def -rd png_path=runs/layout.png -rd show=$(PICTURE_LAYERS) -r scripts/layout_picture.py
+
+# Floorplan picture for runs/floorplan.png
+# The cells are drawn by unit and the pins by clock domain. FLOORPLAN_CAPTION names the run in the picture.
+PYTHON_EXE ?= python3
+FLOORPLAN_DB ?= $(RESULTS)/6_final.odb
+FLOORPLAN_PNG ?= runs/floorplan.png
+FLOORPLAN_CAPTION ?= $(FLOORPLAN_DB)
+
+floorplan-picture:
+	mkdir -p $(BUILD)
+	SCL_DB=$(FLOORPLAN_DB) SCL_FLOORPLAN=$(BUILD)/floorplan.txt openroad -exit -no_splash -threads 1 scripts/floorplan_dump.tcl
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(BUILD)/floorplan.txt $(FLOORPLAN_PNG) "$(FLOORPLAN_CAPTION)"
 
 # Reference model and bench cases
 model-test:
