@@ -99,7 +99,7 @@ route: global-route
 # script that a round comes to read must join this list.
 ECO_SOURCES = constraints flow/config.mk flow/cts.mk $(TECH)/setup.mk $(TECH)/layer_rc.tcl \
 	$(addprefix flow/,eco_route.tcl eco_detail_route.tcl eco_stage.tcl eco_vt.tcl extract.tcl \
-	timing_summary.tcl legalise.tcl power_eco.tcl sram_clock.tcl port_clock.tcl clock_eco.tcl)
+	timing_summary.tcl legalise.tcl power_eco.tcl sram_clock.tcl port_clock.tcl clock_eco.tcl hold_trim.tcl)
 
 define eco_round
 	set -e; open=$(RESULTS)/5_2_route_eco$(1)_open.txt; \
