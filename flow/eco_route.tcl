@@ -112,8 +112,9 @@ puts "ECO: $split long wires split for slew"
 
 # Remove hold buffers that setup needs and hold can spare
 # A buffer must leave 10 ps of hold, the hold repair's margin below and 5 ps for the estimate.
-# Only paths under 100 ps of setup are trimmed, since one hold buffer with its wires costs up to
-# 86 ps at the slow corner and a path above that keeps its setup if the repair puts one back.
+# Only paths under 100 ps of setup are trimmed, since one hold buffer with its wires costs 34 to
+# 86 ps at the slow corner on the pixel inputs, and a path above that keeps its setup if the
+# hold repair puts one back.
 source $::env(SCL_FLOW)/hold_trim.tcl
 hold_trim 10.0 100.0 8
 
