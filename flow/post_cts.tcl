@@ -37,9 +37,12 @@ sram_clock_attach 50.0 500.0 2 {{} {estimate_parasitics -placement}}
 estimate_parasitics -placement
 sram_clock_report
 
-# Repair setup and hold at both corners
+# Repair setup at both corners
+# Hold waits for the global route stage, where the gated branches are balanced on routed clock
+# wires. Hold buffers placed here met a clock that moved afterwards, and pix_data[5] ended with
+# seven of them and 116.5 ps of fast hold slack in the run of 2c198fb.
 timing_summary 4_1_cts_tree
-repair_timing_helper
+repair_timing_helper -setup
 
 # Legalise and connect the repair cells
 legalise_repairs

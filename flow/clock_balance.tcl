@@ -1,0 +1,229 @@
+# Gated branch balance on the routed clk_pix tree
+
+source $::env(SCL_FLOW)/sram_clock.tcl
+source $::env(SCL_FLOW)/port_clock.tcl
+
+# Return 1 where every load of a net is a register clock pin, 0 where none is, and -1 for a mix
+proc clock_branch_leaf {net} {
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+            incr registers
+        } else {
+            incr others
+        }
+    }
+    if {$registers && !$others} { return 1 }
+    if {!$registers} { return 0 }
+    return -1
+}
+
+# Return the clk_pix register clock pins of the unit that an instance drives
+proc clock_branch_registers {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [port_clock_gate_registers $inst] }
+    set registers {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend registers [get_pins [[$iterm getInst] getName]/CLK] }
+    }
+    return $registers
+}
+
+# Return the slowest transition at a pin in ps
+proc clock_branch_slew {pin} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} { set slew [expr {max($slew, 1e12 * [$vertex slew $edge max])}] }
+    }
+    return $slew
+}
+
+# Print the clk_pix register arrivals at both corners and return the slow corner's range
+proc clock_branch_spread {label} {
+    sta::worst_slack_cmd max
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
+        if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+        lappend pins $pin
+    }
+    set result {}
+    foreach corner {slow fast} {
+        set arrivals {}
+        foreach pin $pins {
+            set arrival [port_clock_arrival $pin clk_pix $corner]
+            if {$arrival ne ""} { lappend arrivals $arrival }
+        }
+        set arrivals [lsort -real $arrivals]
+        set count [llength $arrivals]
+        set low [lindex $arrivals 0]
+        set high [lindex $arrivals end]
+        puts [format "Clock balance: %s, %s corner, %d registers, min %.1f, 1%% %.1f, 99%% %.1f, max %.1f, max less min %.1f ps" \
+            $label $corner $count $low [lindex $arrivals [expr {int(0.01 * $count)}]] \
+            [lindex $arrivals [expr {int(0.99 * $count)}]] $high [expr {$high - $low}]]
+        dict set result $corner [list $low $high]
+    }
+    return [dict get $result slow]
+}
+
+# List the balance units with their input pin and registers
+# A unit is a clock gate on the clk_pix tree other than an SRAM gate, or a leaf buffer of
+# ungated registers.
+proc clock_branch_units {} {
+    set block [ord::get_db_block]
+    set sram_gates [sram_clock_gates]
+    set units {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {[dict exists $sram_gates [$inst getName]]} continue
+            set input CLK
+        } elseif {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [clock_branch_leaf $output] != 1} continue
+            set input A
+        } else {
+            continue
+        }
+        set net [[$inst findITerm $input] getNet]
+        if {$net eq "NULL" || [port_clock_gate $net] ne ""} continue
+        if {[port_clock_arrival [get_pins [$inst getName]/$input] clk_pix] eq ""} continue
+        set registers [clock_branch_registers $inst]
+        if {![llength $registers]} continue
+        set clocked 1
+        foreach pin $registers {
+            if {[port_clock_arrival $pin clk_pix] eq ""} { set clocked 0 }
+        }
+        if {$clocked} { lappend units [list $inst $input $registers] }
+    }
+    return $units
+}
+
+# Return the wire delay per um from a tree net's driver to the units on it, as routed now
+# The median over the units more than 10 um from their driver is taken.
+proc clock_branch_rate {units} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set rates {}
+    foreach unit $units {
+        lassign $unit inst input
+        set net [[$inst findITerm $input] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+        if {$distance < 10.0} continue
+        set delay [expr {[port_clock_arrival [get_pins [$inst getName]/$input] clk_pix] - \
+            [port_clock_arrival [get_pins [$driver getName]/Y] clk_pix]}]
+        lappend rates [expr {max(0.0, $delay) / $distance}]
+    }
+    if {![llength $rates]} { utl::error FLW 990 "No clock balance unit lies 10 um or more from its driver." }
+    set rates [lsort -real $rates]
+    return [lindex $rates [expr {[llength $rates] / 2}]]
+}
+
+# Put back the units of the last sweep whose input slew exceeds the ceiling
+proc clock_branch_return {moved max_slew} {
+    set block [ord::get_db_block]
+    set returned 0
+    foreach {name previous} $moved {
+        set inst [$block findInst $name]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        if {[clock_branch_slew [get_pins $name/$input]] <= $max_slew} continue
+        set pin [$inst findITerm $input]
+        $pin disconnect
+        $pin connect $previous
+        incr returned
+    }
+    return $returned
+}
+
+# Balance the clk_pix gated branches and ungated leaves on the routed tree
+# Each sweep measures every unit on the global-route parasitics, hangs the units that lie more
+# than limit off the target on the tree net whose predicted arrival is nearest, and routes the
+# changed nets once. A prediction takes the net driver's arrival, the wire at the rate that the
+# routed units show, and the unit's own delay to its registers. Nets that drive registers are
+# never candidates, since a leaf buffer hung there chains behind another leaf. A unit whose input
+# slew after the sweep exceeds the slowest as built goes back to the net that it left. The
+# update script pair runs around each sweep's changes.
+proc clock_branch_balance {limit reach sweeps update} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set started [clock seconds]
+    set moves 0
+    sta::worst_slack_cmd max
+
+    set units [clock_branch_units]
+    set max_slew 0.0
+    foreach unit $units {
+        lassign $unit inst input
+        set max_slew [expr {max($max_slew, [clock_branch_slew [get_pins [$inst getName]/$input]])}]
+    }
+    puts [format "Clock balance: %d units, worst input slew %.1f ps" [llength $units] $max_slew]
+    set range [clock_branch_spread "as routed"]
+    set target [lindex [port_clock_means clk_pix] 0]
+    set last {}
+
+    for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
+        set tree {}
+        foreach item [sram_clock_tree_nets] {
+            if {[clock_branch_leaf [lindex $item 0]] == 0} { lappend tree $item }
+        }
+        set rate [clock_branch_rate $units]
+        if {$sweep > 1} { set target [expr {([tcl::mathop::+ {*}$range]) / 2.0}] }
+        puts [format "Clock balance: sweep %d, target %.1f ps, %d tree nets, wire %.3f ps/um" \
+            $sweep $target [llength $tree] $rate]
+
+        # Take back the moves that left a unit's input too slow
+        uplevel #0 [lindex $update 0]
+        set returned [clock_branch_return $last $max_slew]
+        set last {}
+
+        # Choose a net for every unit off the target
+        set moved 0
+        foreach unit $units {
+            lassign $unit inst input registers
+            set unit_pin [get_pins [$inst getName]/$input]
+            set mean [port_clock_mean $registers]
+            if {abs($mean - $target) <= $limit} continue
+            set offset [expr {$mean - [port_clock_arrival $unit_pin clk_pix]}]
+            lassign [$inst getLocation] unit_x unit_y
+            set pin [$inst findITerm $input]
+            set best ""
+            set best_cost [expr {abs($mean - $target)}]
+            foreach item $tree {
+                lassign $item net arrival x y driver
+                if {$driver eq [$inst getName] || $net eq [$pin getNet]} continue
+                set distance [expr {(abs($x - $unit_x) + abs($y - $unit_y)) / double($micron)}]
+                if {$distance > $reach} continue
+                set predicted [expr {$arrival + $rate * $distance + $offset}]
+                set cost [expr {abs($predicted - $target) + 0.05 * $distance}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $item
+                }
+            }
+            if {$best eq ""} continue
+            lappend last [$inst getName] [$pin getNet]
+            $pin disconnect
+            $pin connect [lindex $best 0]
+            incr moved
+        }
+        uplevel #0 [lindex $update 1]
+        incr moves $moved
+        set range [clock_branch_spread "sweep $sweep, $moved units moved, $returned returned"]
+        if {!$moved && !$returned} break
+    }
+    if {[llength $last]} {
+        uplevel #0 [lindex $update 0]
+        set returned [clock_branch_return $last $max_slew]
+        uplevel #0 [lindex $update 1]
+        if {$returned} { clock_branch_spread "$returned units returned" }
+    }
+    puts [format "Clock balance: %d moves in %d s" $moves [expr {[clock seconds] - $started}]]
+}
