@@ -2,6 +2,7 @@
 
 source $::env(SCL_FLOW)/sram_clock.tcl
 source $::env(SCL_FLOW)/port_clock.tcl
+source $::env(SCL_FLOW)/legalise.tcl
 
 # Return 1 where every load of a net is a register clock pin, 0 where none is, and -1 for a mix
 proc clock_branch_leaf {net} {
@@ -127,6 +128,43 @@ proc clock_branch_rate {units} {
     return [lindex $rates [expr {[llength $rates] / 2}]]
 }
 
+# Put a clock buffer in front of a unit, beside it
+proc clock_branch_pad {inst input master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 991 "No buffer master $master_name." }
+    set pin [$inst findITerm $input]
+    set net [$pin getNet]
+    set index 0
+    while {[$block findInst "[$inst getName]_clock_pad$index"] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master "[$inst getName]_clock_pad$index"]
+    set pad_net [odb::dbNet_create $block "[$inst getName]_clock_pad${index}_net"]
+    $pad_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $pad_net setNonDefaultRule [$net getNonDefaultRule] }
+    $pin disconnect
+    $pin connect $pad_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Return the mean delay of the pad buffers as measured, or the guess where there are none
+proc clock_branch_pad_delay {guess} {
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *_clock_pad* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set in [port_clock_arrival [get_pins $name/A] clk_pix]
+        set out [port_clock_arrival [get_pins $name/Y] clk_pix]
+        if {$in eq "" || $out eq ""} continue
+        lappend delays [expr {$out - $in}]
+    }
+    if {![llength $delays]} { return $guess }
+    return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
 # Put back the units of the last sweep whose input slew exceeds the ceiling
 proc clock_branch_return {moved max_slew} {
     set block [ord::get_db_block]
@@ -151,7 +189,7 @@ proc clock_branch_return {moved max_slew} {
 # never candidates, since a leaf buffer hung there chains behind another leaf. A unit whose input
 # slew after the sweep exceeds the slowest as built goes back to the net that it left. The
 # update script pair runs around each sweep's changes.
-proc clock_branch_balance {limit reach sweeps update} {
+proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set started [clock seconds]
@@ -168,6 +206,8 @@ proc clock_branch_balance {limit reach sweeps update} {
     set range [clock_branch_spread "as routed"]
     set target [lindex [port_clock_means clk_pix] 0]
     set last {}
+    set pads [dict create]
+    set pad_delay 20.0
 
     for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
         set tree {}
@@ -185,7 +225,11 @@ proc clock_branch_balance {limit reach sweeps update} {
         set last {}
 
         # Choose a net for every unit off the target
+        # The far reach is searched only where no net within the near reach comes inside the
+        # limit. A unit that no net brings later gets a buffer in front of it instead, and a
+        # padded unit moves no more, since its buffer would be left without a load.
         set moved 0
+        set padded 0
         foreach unit $units {
             lassign $unit inst input registers
             set unit_pin [get_pins [$inst getName]/$input]
@@ -195,29 +239,43 @@ proc clock_branch_balance {limit reach sweeps update} {
             lassign [$inst getLocation] unit_x unit_y
             set pin [$inst findITerm $input]
             set best ""
-            set best_cost [expr {abs($mean - $target)}]
-            foreach item $tree {
-                lassign $item net arrival x y driver
-                if {$driver eq [$inst getName] || $net eq [$pin getNet]} continue
-                set distance [expr {(abs($x - $unit_x) + abs($y - $unit_y)) / double($micron)}]
-                if {$distance > $reach} continue
-                set predicted [expr {$arrival + $rate * $distance + $offset}]
-                set cost [expr {abs($predicted - $target) + 0.05 * $distance}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best $item
+            set best_error [expr {abs($mean - $target)}]
+            if {![dict exists $pads [$inst getName]]} {
+                foreach distance_limit [list $reach $far_reach] {
+                    set best_cost $best_error
+                    foreach item $tree {
+                        lassign $item net arrival x y driver
+                        if {$driver eq [$inst getName] || $net eq [$pin getNet]} continue
+                        set distance [expr {(abs($x - $unit_x) + abs($y - $unit_y)) / double($micron)}]
+                        if {$distance > $distance_limit} continue
+                        set predicted [expr {$arrival + $rate * $distance + $offset}]
+                        set cost [expr {abs($predicted - $target) + 0.05 * $distance}]
+                        if {$cost < $best_cost} {
+                            set best_cost $cost
+                            set best $item
+                            set best_error [expr {abs($predicted - $target)}]
+                        }
+                    }
+                    if {$best_error <= $limit} break
                 }
             }
-            if {$best eq ""} continue
-            lappend last [$inst getName] [$pin getNet]
-            $pin disconnect
-            $pin connect [lindex $best 0]
-            incr moved
+            if {$best ne ""} {
+                lappend last [$inst getName] [$pin getNet]
+                $pin disconnect
+                $pin connect [lindex $best 0]
+                incr moved
+            } elseif {$mean < $target - $limit - $pad_delay / 2.0} {
+                clock_branch_pad $inst $input $pad_master
+                dict incr pads [$inst getName]
+                incr padded
+            }
         }
+        if {$padded} { legalise_repairs }
         uplevel #0 [lindex $update 1]
         incr moves $moved
-        set range [clock_branch_spread "sweep $sweep, $moved units moved, $returned returned"]
-        if {!$moved && !$returned} break
+        set range [clock_branch_spread "sweep $sweep, $moved units moved, $padded padded, $returned returned"]
+        set pad_delay [clock_branch_pad_delay $pad_delay]
+        if {!$moved && !$returned && !$padded} break
     }
     if {[llength $last]} {
         uplevel #0 [lindex $update 0]

@@ -12,9 +12,10 @@ timing_summary 5_1_grt_routed
 # Balance the clk_pix gated branches and ungated leaves on the routed tree
 # The tree builder leaves the gated branches' mean arrivals 150 ps apart or more. A balance
 # judged on the placement estimate came apart here, because its new wires routed slower than
-# estimated, so each sweep is routed before it is measured. Units move within 80 um.
+# estimated, so each sweep is routed before it is measured. Units move within 80 um, or 160 um
+# where nothing nearer serves, and an early unit that no net brings later gets a BUFx4 in front.
 source $::env(SCL_FLOW)/clock_balance.tcl
-clock_branch_balance 12.0 80.0 4 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 4 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
 timing_summary 5_1_grt_balanced
 
 # Hang the SRAM clock gates on the tree again, now with routed clock nets
