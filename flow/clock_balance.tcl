@@ -215,7 +215,6 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
             if {[clock_branch_leaf [lindex $item 0]] == 0} { lappend tree $item }
         }
         set rate [clock_branch_rate $units]
-        if {$sweep > 1} { set target [expr {([tcl::mathop::+ {*}$range]) / 2.0}] }
         puts [format "Clock balance: sweep %d, target %.1f ps, %d tree nets, wire %.3f ps/um" \
             $sweep $target [llength $tree] $rate]
 
@@ -224,10 +223,12 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
         set returned [clock_branch_return $last $max_slew]
         set last {}
 
-        # Choose a net for every unit off the target
-        # The far reach is searched only where no net within the near reach comes inside the
-        # limit. A unit that no net brings later gets a buffer in front of it instead, and a
-        # padded unit moves no more, since its buffer would be left without a load.
+        # Choose a net or a pad for every unit off the target
+        # The far reach is searched only for late units that no net within the near reach brings
+        # inside the limit, since far wires are slow and late units have nowhere else to go. An
+        # early unit gets a buffer in front of it where that comes nearer than any net, and a
+        # padded unit moves no more, since its buffer would be left without a load. A change
+        # must gain 5 ps on the prediction, so that units do not swap nets back and forth.
         set moved 0
         set padded 0
         foreach unit $units {
@@ -238,10 +239,12 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
             set offset [expr {$mean - [port_clock_arrival $unit_pin clk_pix]}]
             lassign [$inst getLocation] unit_x unit_y
             set pin [$inst findITerm $input]
+            set error [expr {abs($mean - $target)}]
             set best ""
-            set best_error [expr {abs($mean - $target)}]
+            set best_error $error
             if {![dict exists $pads [$inst getName]]} {
-                foreach distance_limit [list $reach $far_reach] {
+                set reaches [expr {$mean > $target ? [list $reach $far_reach] : [list $reach]}]
+                foreach distance_limit $reaches {
                     set best_cost $best_error
                     foreach item $tree {
                         lassign $item net arrival x y driver
@@ -259,15 +262,16 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
                     if {$best_error <= $limit} break
                 }
             }
-            if {$best ne ""} {
+            set pad_error [expr {abs($mean + $pad_delay - $target)}]
+            if {$mean < $target - $limit && $pad_error < $best_error && $pad_error + 5.0 < $error} {
+                clock_branch_pad $inst $input $pad_master
+                dict incr pads [$inst getName]
+                incr padded
+            } elseif {$best ne "" && $best_error + 5.0 < $error} {
                 lappend last [$inst getName] [$pin getNet]
                 $pin disconnect
                 $pin connect [lindex $best 0]
                 incr moved
-            } elseif {$mean < $target - $limit - $pad_delay / 2.0} {
-                clock_branch_pad $inst $input $pad_master
-                dict incr pads [$inst getName]
-                incr padded
             }
         }
         if {$padded} { legalise_repairs }
