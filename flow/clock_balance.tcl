@@ -165,6 +165,16 @@ proc clock_branch_pad_delay {guess} {
     return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 }
 
+# Return each unit's input net, by unit name
+proc clock_branch_nets {units} {
+    set nets [dict create]
+    foreach unit $units {
+        lassign $unit inst input
+        dict set nets [$inst getName] [[$inst findITerm $input] getNet]
+    }
+    return $nets
+}
+
 # Put back the units of the last sweep whose input slew exceeds the ceiling
 proc clock_branch_return {moved max_slew} {
     set block [ord::get_db_block]
@@ -208,6 +218,8 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     set last {}
     set pads [dict create]
     set pad_delay 20.0
+    set best_spread [expr {[lindex $range 1] - [lindex $range 0]}]
+    set best_nets [clock_branch_nets $units]
 
     for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
         set tree {}
@@ -279,13 +291,118 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
         incr moves $moved
         set range [clock_branch_spread "sweep $sweep, $moved units moved, $padded padded, $returned returned"]
         set pad_delay [clock_branch_pad_delay $pad_delay]
+        set spread [expr {[lindex $range 1] - [lindex $range 0]}]
+        if {$spread < $best_spread} {
+            set best_spread $spread
+            set best_nets [clock_branch_nets $units]
+        }
         if {!$moved && !$returned && !$padded} break
     }
     if {[llength $last]} {
         uplevel #0 [lindex $update 0]
         set returned [clock_branch_return $last $max_slew]
         uplevel #0 [lindex $update 1]
-        if {$returned} { clock_branch_spread "$returned units returned" }
+        if {$returned} { set range [clock_branch_spread "$returned units returned"] }
+    }
+
+    # Go back to the sweep with the least spread
+    # Each sweep predicts, so a later one can undo an earlier one's gain. Pads stay, and their
+    # units kept their nets since they were padded.
+    if {[lindex $range 1] - [lindex $range 0] > $best_spread + 0.5} {
+        uplevel #0 [lindex $update 0]
+        set restored 0
+        dict for {name net} $best_nets {
+            set inst [$block findInst $name]
+            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            set pin [$inst findITerm $input]
+            if {[$pin getNet] eq $net || [dict exists $pads $name]} continue
+            $pin disconnect
+            $pin connect $net
+            incr restored
+        }
+        uplevel #0 [lindex $update 1]
+        clock_branch_spread "best sweep restored, $restored units"
+    }
+    sta::worst_slack_cmd max
+    foreach unit $units {
+        lassign $unit inst input registers
+        set offset [expr {[port_clock_mean $registers] - $target}]
+        if {abs($offset) <= $limit} continue
+        lassign [$inst getLocation] x y
+        puts [format "Clock balance: %s (%d registers) left %+.1f ps off the target on %s, at %.1f %.1f um%s" \
+            [$inst getName] [llength $registers] $offset [[[$inst findITerm $input] getNet] getName] \
+            [expr {$x / double($micron)}] [expr {$y / double($micron)}] \
+            [expr {[dict exists $pads [$inst getName]] ? ", [dict get $pads [$inst getName]] pads" : ""}]]
     }
     puts [format "Clock balance: %d moves in %d s" $moves [expr {[clock seconds] - $started}]]
+    return $target
+}
+
+# Move the registers that lie far off the target to a nearby leaf of the same gate
+# A leaf split off for distant registers, or the last register of a unit, can lie far from its
+# unit's mean where no unit move reaches it. Each such register goes to the leaf behind the same
+# clock gate, or the same ungated tree, whose registers lie nearest the target, within reach of
+# the leaf's buffer. The update script pair runs once around the moves.
+proc clock_register_reassign {target limit reach update} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    sta::worst_slack_cmd max
+
+    # List the leaves with their gate, driver place and mean offset
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [clock_branch_leaf $net] != 1} continue
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set arrival [port_clock_arrival [lindex $pins 0] clk_pix]
+        if {$arrival eq ""} continue
+        lassign [$driver getLocation] x y
+        lappend leaves [list $net [port_clock_gate $net] [port_clock_mean $pins] $x $y]
+    }
+
+    set moved {}
+    foreach leaf $leaves {
+        lassign $leaf net gate
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set arrival [port_clock_arrival [get_pins [[$iterm getInst] getName]/CLK] clk_pix]
+            if {abs($arrival - $target) <= $limit} continue
+            lassign [[$iterm getInst] getLocation] register_x register_y
+            set best ""
+            set best_cost [expr {abs($arrival - $target)}]
+            foreach other $leaves {
+                lassign $other other_net other_gate other_mean x y
+                if {$other_net eq $net || $other_gate ne $gate} continue
+                set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / double($micron)}]
+                if {$distance > $reach} continue
+                set cost [expr {abs($other_mean - $target) + 0.5 * $distance}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $other_net
+                }
+            }
+            if {$best ne ""} { lappend moved $iterm $best }
+        }
+    }
+    uplevel #0 [lindex $update 0]
+    set emptied 0
+    foreach {iterm net} $moved {
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        if {[llength [$old getITerms]] == 1} {
+            set driver [[lindex [$old getITerms] 0] getInst]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+            incr emptied
+        }
+    }
+    if {$emptied} { puts "Clock balance: $emptied emptied leaf buffers removed" }
+    uplevel #0 [lindex $update 1]
+    clock_branch_spread "[expr {[llength $moved] / 2}] registers moved to other leaves"
 }
