@@ -175,15 +175,20 @@ proc clock_branch_nets {units} {
     return $nets
 }
 
-# Put back the units of the last sweep whose input slew exceeds the ceiling
-proc clock_branch_return {moved max_slew} {
+# Put back the units of the last sweep that the move left further off the target or too slow
+# Each entry holds the unit's name, the net that it left and its distance from the target before
+# the move. A unit that goes back never tries that net again.
+proc clock_branch_return {moved target max_slew tried_name} {
+    upvar $tried_name tried
     set block [ord::get_db_block]
     set returned 0
-    foreach {name previous} $moved {
+    foreach {name previous error} $moved {
         set inst [$block findInst $name]
         set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        if {[clock_branch_slew [get_pins $name/$input]] <= $max_slew} continue
         set pin [$inst findITerm $input]
+        set now [expr {abs([port_clock_mean [clock_branch_registers $inst]] - $target)}]
+        if {$now < $error - 1.0 && [clock_branch_slew [get_pins $name/$input]] <= $max_slew} continue
+        dict set tried $name [[$pin getNet] getName] 1
         $pin disconnect
         $pin connect $previous
         incr returned
@@ -196,9 +201,10 @@ proc clock_branch_return {moved max_slew} {
 # than limit off the target on the tree net whose predicted arrival is nearest, and routes the
 # changed nets once. A prediction takes the net driver's arrival, the wire at the rate that the
 # routed units show, and the unit's own delay to its registers. Nets that drive registers are
-# never candidates, since a leaf buffer hung there chains behind another leaf. A unit whose input
-# slew after the sweep exceeds the slowest as built goes back to the net that it left. The
-# update script pair runs around each sweep's changes.
+# never candidates, since a leaf buffer hung there chains behind another leaf, and a net takes at
+# most two new units a sweep, since each adds load to the others on it. The next sweep measures
+# every move and takes back those that gained less than 1 ps or left the unit's input slower than
+# the slowest as built. The update script pair runs around each sweep's changes.
 proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -216,6 +222,7 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     set range [clock_branch_spread "as routed"]
     set target [lindex [port_clock_means clk_pix] 0]
     set last {}
+    set tried [dict create]
     set pads [dict create]
     set pad_delay 20.0
     set best_spread [expr {[lindex $range 1] - [lindex $range 0]}]
@@ -230,9 +237,9 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
         puts [format "Clock balance: sweep %d, target %.1f ps, %d tree nets, wire %.3f ps/um" \
             $sweep $target [llength $tree] $rate]
 
-        # Take back the moves that left a unit's input too slow
+        # Take back the moves that did not gain
         uplevel #0 [lindex $update 0]
-        set returned [clock_branch_return $last $max_slew]
+        set returned [clock_branch_return $last $target $max_slew tried]
         set last {}
 
         # Choose a net or a pad for every unit off the target
@@ -243,6 +250,7 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
         # must gain 5 ps on the prediction, so that units do not swap nets back and forth.
         set moved 0
         set padded 0
+        set added [dict create]
         foreach unit $units {
             lassign $unit inst input registers
             set unit_pin [get_pins [$inst getName]/$input]
@@ -261,6 +269,8 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
                     foreach item $tree {
                         lassign $item net arrival x y driver
                         if {$driver eq [$inst getName] || $net eq [$pin getNet]} continue
+                        if {[dict exists $tried [$inst getName] [$net getName]]} continue
+                        if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2} continue
                         set distance [expr {(abs($x - $unit_x) + abs($y - $unit_y)) / double($micron)}]
                         if {$distance > $distance_limit} continue
                         set predicted [expr {$arrival + $rate * $distance + $offset}]
@@ -280,7 +290,8 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
                 dict incr pads [$inst getName]
                 incr padded
             } elseif {$best ne "" && $best_error + 5.0 < $error} {
-                lappend last [$inst getName] [$pin getNet]
+                lappend last [$inst getName] [$pin getNet] $error
+                dict incr added [[lindex $best 0] getName]
                 $pin disconnect
                 $pin connect [lindex $best 0]
                 incr moved
@@ -300,7 +311,7 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     }
     if {[llength $last]} {
         uplevel #0 [lindex $update 0]
-        set returned [clock_branch_return $last $max_slew]
+        set returned [clock_branch_return $last $target $max_slew tried]
         uplevel #0 [lindex $update 1]
         if {$returned} { set range [clock_branch_spread "$returned units returned"] }
     }
