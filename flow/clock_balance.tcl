@@ -170,27 +170,53 @@ proc clock_branch_nets {units} {
     set nets [dict create]
     foreach unit $units {
         lassign $unit inst input
-        dict set nets [$inst getName] [[$inst findITerm $input] getNet]
+        dict set nets [$inst getName] [[[$inst findITerm $input] getNet] getName]
     }
     return $nets
 }
 
-# Put back the units of the last sweep that the move left further off the target or too slow
-# Each entry holds the unit's name, the net that it left and its distance from the target before
-# the move. A unit that goes back never tries that net again.
-proc clock_branch_return {moved target max_slew tried_name} {
+# Take the last pad buffer off a unit
+proc clock_branch_unpad {inst input} {
+    set pin [$inst findITerm $input]
+    set pad_net [$pin getNet]
+    set buffer ""
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || ![string match *_clock_pad* [$buffer getName]]} {
+        utl::error FLW 992 "[$inst getName] is not driven by a pad buffer."
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $pad_net
+    $pin connect $upstream
+}
+
+# Put back the units of the last sweep that the change left further off the target or too slow
+# Each entry holds the unit's name, the net that it left or the word pad, and its distance from
+# the target before the change. A unit never tries again a net or a pad that it gave back.
+proc clock_branch_return {changed target max_slew tried_name pads_name} {
     upvar $tried_name tried
+    upvar $pads_name pads
     set block [ord::get_db_block]
     set returned 0
-    foreach {name previous error} $moved {
+    foreach {name previous error} $changed {
         set inst [$block findInst $name]
         set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
         set pin [$inst findITerm $input]
         set now [expr {abs([port_clock_mean [clock_branch_registers $inst]] - $target)}]
         if {$now < $error - 1.0 && [clock_branch_slew [get_pins $name/$input]] <= $max_slew} continue
-        dict set tried $name [[$pin getNet] getName] 1
-        $pin disconnect
-        $pin connect $previous
+        if {$previous eq "pad"} {
+            clock_branch_unpad $inst $input
+            dict set tried $name pad 1
+            dict incr pads $name -1
+            if {[dict get $pads $name] == 0} { dict unset pads $name }
+        } else {
+            dict set tried $name [[$pin getNet] getName] 1
+            $pin disconnect
+            $pin connect $previous
+        }
         incr returned
     }
     return $returned
@@ -239,7 +265,7 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
 
         # Take back the moves that did not gain
         uplevel #0 [lindex $update 0]
-        set returned [clock_branch_return $last $target $max_slew tried]
+        set returned [clock_branch_return $last $target $max_slew tried pads]
         set last {}
 
         # Choose a net or a pad for every unit off the target
@@ -247,7 +273,8 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
         # inside the limit, since far wires are slow and late units have nowhere else to go. An
         # early unit gets a buffer in front of it where that comes nearer than any net, and a
         # padded unit moves no more, since its buffer would be left without a load. A change
-        # must gain 5 ps on the prediction, so that units do not swap nets back and forth.
+        # must gain 5 ps on the prediction, so that units do not swap nets back and forth, and
+        # the next sweep takes back a pad that did not gain as it takes back a move.
         set moved 0
         set padded 0
         set added [dict create]
@@ -285,8 +312,10 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
                 }
             }
             set pad_error [expr {abs($mean + $pad_delay - $target)}]
-            if {$mean < $target - $limit && $pad_error < $best_error && $pad_error + 5.0 < $error} {
+            if {$mean < $target - $limit && $pad_error < $best_error && $pad_error + 5.0 < $error \
+                && ![dict exists $tried [$inst getName] pad]} {
                 clock_branch_pad $inst $input $pad_master
+                lappend last [$inst getName] pad $error
                 dict incr pads [$inst getName]
                 incr padded
             } elseif {$best ne "" && $best_error + 5.0 < $error} {
@@ -311,7 +340,7 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     }
     if {[llength $last]} {
         uplevel #0 [lindex $update 0]
-        set returned [clock_branch_return $last $target $max_slew tried]
+        set returned [clock_branch_return $last $target $max_slew tried pads]
         uplevel #0 [lindex $update 1]
         if {$returned} { set range [clock_branch_spread "$returned units returned"] }
     }
@@ -322,11 +351,12 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     if {[lindex $range 1] - [lindex $range 0] > $best_spread + 0.5} {
         uplevel #0 [lindex $update 0]
         set restored 0
-        dict for {name net} $best_nets {
+        dict for {name net_name} $best_nets {
             set inst [$block findInst $name]
             set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
             set pin [$inst findITerm $input]
-            if {[$pin getNet] eq $net || [dict exists $pads $name]} continue
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$pin getNet] eq $net || [dict exists $pads $name]} continue
             $pin disconnect
             $pin connect $net
             incr restored
@@ -347,73 +377,4 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     }
     puts [format "Clock balance: %d moves in %d s" $moves [expr {[clock seconds] - $started}]]
     return $target
-}
-
-# Move the registers that lie far off the target to a nearby leaf of the same gate
-# A leaf split off for distant registers, or the last register of a unit, can lie far from its
-# unit's mean where no unit move reaches it. Each such register goes to the leaf behind the same
-# clock gate, or the same ungated tree, whose registers lie nearest the target, within reach of
-# the leaf's buffer. The update script pair runs once around the moves.
-proc clock_register_reassign {target limit reach update} {
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    sta::worst_slack_cmd max
-
-    # List the leaves with their gate, driver place and mean offset
-    set leaves {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [clock_branch_leaf $net] != 1} continue
-        set driver ""
-        set pins {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-            lappend pins [get_pins [[$iterm getInst] getName]/CLK]
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set arrival [port_clock_arrival [lindex $pins 0] clk_pix]
-        if {$arrival eq ""} continue
-        lassign [$driver getLocation] x y
-        lappend leaves [list $net [port_clock_gate $net] [port_clock_mean $pins] $x $y]
-    }
-
-    set moved {}
-    foreach leaf $leaves {
-        lassign $leaf net gate
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set arrival [port_clock_arrival [get_pins [[$iterm getInst] getName]/CLK] clk_pix]
-            if {abs($arrival - $target) <= $limit} continue
-            lassign [[$iterm getInst] getLocation] register_x register_y
-            set best ""
-            set best_cost [expr {abs($arrival - $target)}]
-            foreach other $leaves {
-                lassign $other other_net other_gate other_mean x y
-                if {$other_net eq $net || $other_gate ne $gate} continue
-                set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / double($micron)}]
-                if {$distance > $reach} continue
-                set cost [expr {abs($other_mean - $target) + 0.5 * $distance}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best $other_net
-                }
-            }
-            if {$best ne ""} { lappend moved $iterm $best }
-        }
-    }
-    uplevel #0 [lindex $update 0]
-    set emptied 0
-    foreach {iterm net} $moved {
-        set old [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-        if {[llength [$old getITerms]] == 1} {
-            set driver [[lindex [$old getITerms] 0] getInst]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-            incr emptied
-        }
-    }
-    if {$emptied} { puts "Clock balance: $emptied emptied leaf buffers removed" }
-    uplevel #0 [lindex $update 1]
-    clock_branch_spread "[expr {[llength $moved] / 2}] registers moved to other leaves"
 }

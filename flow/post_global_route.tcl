@@ -15,8 +15,7 @@ timing_summary 5_1_grt_routed
 # estimated, so each sweep is routed before it is measured. Units move within 80 um, or 160 um
 # where nothing nearer serves, and an early unit that no net brings later gets a BUFx4 in front.
 source $::env(SCL_FLOW)/clock_balance.tcl
-set target [clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 6 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}]
-clock_register_reassign $target 25.0 30.0 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 6 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
 timing_summary 5_1_grt_balanced
 
 # Hang the SRAM clock gates on the tree again, now with routed clock nets
