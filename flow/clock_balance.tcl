@@ -227,7 +227,8 @@ proc clock_branch_return {changed target max_slew tried_name pads_name} {
 # than limit off the target on the tree net whose predicted arrival is nearest, and routes the
 # changed nets once. A prediction takes the net driver's arrival, the wire at the rate that the
 # routed units show, and the unit's own delay to its registers. Nets that drive registers are
-# never candidates, since a leaf buffer hung there chains behind another leaf, and a net takes at
+# never candidates, since a leaf buffer hung there chains behind another leaf, nor are the pads'
+# nets, which a later sweep can take away. A net takes at
 # most two new units a sweep, since each adds load to the others on it. The next sweep measures
 # every move and takes back those that gained less than 1 ps or left the unit's input slower than
 # the slowest as built. The update script pair runs around each sweep's changes.
@@ -257,7 +258,8 @@ proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
         set tree {}
         foreach item [sram_clock_tree_nets] {
-            if {[clock_branch_leaf [lindex $item 0]] == 0} { lappend tree $item }
+            set net [lindex $item 0]
+            if {[clock_branch_leaf $net] == 0 && ![string match *_clock_pad* [$net getName]]} { lappend tree $item }
         }
         set rate [clock_branch_rate $units]
         puts [format "Clock balance: sweep %d, target %.1f ps, %d tree nets, wire %.3f ps/um" \
