@@ -228,10 +228,10 @@ proc clock_branch_return {changed target max_slew tried_name pads_name} {
 # changed nets once. A prediction takes the net driver's arrival, the wire at the rate that the
 # routed units show, and the unit's own delay to its registers. Nets that drive registers are
 # never candidates, since a leaf buffer hung there chains behind another leaf, nor are the pads'
-# nets, which a later sweep can take away. A net takes at
-# most two new units a sweep, since each adds load to the others on it. The next sweep measures
-# every move and takes back those that gained less than 1 ps or left the unit's input slower than
-# the slowest as built. The update script pair runs around each sweep's changes.
+# nets, which a later sweep can take away. A net takes at most two new units a sweep, since each
+# adds load to the others on it. The next sweep measures every move and takes back those that
+# gained less than 1 ps or left the unit's input slower than the slowest as built. The update
+# script pair runs around each sweep's changes.
 proc clock_branch_balance {limit reach far_reach pad_master sweeps update} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
