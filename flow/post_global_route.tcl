@@ -9,15 +9,6 @@ estimate_parasitics -global_routing
 sram_clock_report
 timing_summary 5_1_grt_routed
 
-# Balance the clk_pix gated branches and ungated leaves on the routed tree
-# The tree builder leaves the gated branches' mean arrivals 150 ps apart or more. A balance
-# judged on the placement estimate came apart here, because its new wires routed slower than
-# estimated, so each sweep is routed before it is measured. Units move within 80 um, or 160 um
-# where nothing nearer serves, and an early unit that no net brings later gets a BUFx4 in front.
-source $::env(SCL_FLOW)/clock_balance.tcl
-clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 6 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
-timing_summary 5_1_grt_balanced
-
 # Hang the SRAM clock gates on the tree again, now with routed clock nets
 # With global-route parasitics the registers' clock came about 90 ps later than with the
 # placement estimate and the SRAMs' about 10 ps later, because the leaf nets run on M2 and M3
