@@ -234,7 +234,7 @@ check-scripts-test: tech
 
 # Layer RC and stage margins against the extracted final layout
 # The correlation extracts again in a session of its own and never saves the database.
-.PHONY: flow-correlation stage-margins flow-checks-test
+.PHONY: flow-correlation stage-margins flow-checks-test clock-balance-probe
 REPORTS = $(WORK)/reports/asap7/discovery_scl/base
 FINAL_SPEF = $(RESULTS)/6_final.spef
 STAGE_TABLES = $(REPORTS)/3_5_place_dp_endpoint_slack.tsv $(REPORTS)/4_cts_endpoint_slack.tsv \
@@ -259,6 +259,10 @@ stage-margins: tech
 		SCL_STAGE=6_final SCL_PARASITICS=spef SCL_DB=$(FINAL_DB) SCL_SPEF_SLOW=$(FINAL_SPEF) SCL_SPEF_FAST=$(FINAL_SPEF)
 	python3 scripts/stage_margins.py --final $(REPORTS)/6_final_endpoint_slack.tsv --margins $(STAGE_MARGINS_FILE) \
 		$(if $(STAGE_MARGINS_WRITE),--write $(STAGE_MARGINS_WRITE)) $(STAGE_TABLES)
+
+# Clock-first balance of the clk_pix branches on the clock tree database, reported and not kept
+clock-balance-probe: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_balance_probe.tcl RUN_LOG_NAME_STEM=clock_balance_probe
 
 flow-checks-test:
 	FLOW_CHECKS_TEST_DIR=$(BUILD)/flow_checks_test bash tests/flow_checks_test.sh

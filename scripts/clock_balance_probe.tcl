@@ -1,0 +1,32 @@
+# Clock-first branch balance probe
+
+# Runs under the flow's environment (make run) on the clock tree database, and writes no database.
+# It routes the clock nets alone with the signals held back, balances the clk_pix gated branches
+# and leaves on that route, then routes every net and reports the register arrivals at each step.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source $::env(SCL_FLOW)/pre_global_route.tcl
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+
+# Route the clock nets alone
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    $net setSpecial
+    lappend held $net
+}
+puts "Clock balance probe: [llength $held] signal nets held back"
+global_route -congestion_iterations 30
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+clock_branch_spread "clock nets alone"
+
+# Balance on the clock route
+clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 6 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+
+# Route every net again
+foreach net $held { $net clearSpecial }
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5
+estimate_parasitics -global_routing
+clock_branch_spread "every net routed after the balance"
