@@ -30,3 +30,13 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5
 estimate_parasitics -global_routing
 clock_branch_spread "every net routed after the balance"
+
+# List the units that lie off the target after the full route
+set target [lindex [port_clock_means clk_pix] 0]
+foreach unit [clock_branch_units] {
+    lassign $unit inst input registers
+    set offset [expr {[port_clock_mean $registers] - $target}]
+    if {abs($offset) <= 12.0} continue
+    puts [format "Clock balance probe: %s (%d registers) %+.1f ps off the mean on %s" [$inst getName] \
+        [llength $registers] $offset [[[$inst findITerm $input] getNet] getName]]
+}
