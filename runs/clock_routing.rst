@@ -1,0 +1,137 @@
+===========================================
+Clock routing: layers, a wide rule, balance
+===========================================
+
+The clk_pix registers of the database of record spread over 209.4 ps at the slow corner against
+the project's 60 ps (*Routed ECO from the guides*). This record reads the layers on which the
+clock nets were routed, gives the clock nets a wide and spaced rule, moves the hold repair to
+the global route stage, and tries the gated branch balance on routed clock wires. All times are
+in ps at the slow corner unless the fast one is named. Each probe ran in a scratch folder with
+the scripts named beside it.
+
+Layers of the routed clock
+==========================
+
+Read on the final database of record, wire by wire (1,236 clock nets), in um of routed wire:
+
+.. list-table:: Clock wire per layer, final database of record
+   :header-rows: 1
+
+   * - Nets
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - leaves (nets that drive registers)
+     - 6,024
+     - 5,774
+     - 2,133
+     - 2,109
+     - 2,163
+     - 243
+   * - other clock nets
+     - 115
+     - 292
+     - 2,619
+     - 3,472
+     - 1,422
+     - 509
+
+The floorplan database already holds a clock layer range of M4 to M7, and the global router
+applies it only to clock nets that drive no register. The guides at global route show it: the
+37 nets that drive clock gates and the 215 trunk nets lie on M4 to M7 but for their pin access,
+while the 917 leaves run mostly on M2 and M3. That is why giving the clock nets M4 to M7 at
+global route changed no arrival by more than 0.1 ps (*Clock targets: where the misses come
+from*): the range was in force already, and it never reaches the leaves.
+
+A wide rule for the clock nets
+==============================
+
+The global route stage now gives every clock net a non-default rule of twice the width and
+spacing on M4 to M7 (``clock_double``, 48 nm on M4 and M5, 64 nm on M6 and M7). The lower
+layers keep the default rule, where the register pins are reached. Global route alone, without
+repair, on the clock tree database of the flow at 2c198fb:
+
+.. list-table:: clk_pix register arrivals at global route, before repair
+   :header-rows: 1
+
+   * - Clock nets
+     - slow, min to max
+     - spread, slow
+     - spread, fast
+   * - default rule
+     - 344.1 to 545.5
+     - 201.5
+     - 147.1
+   * - ``clock_double``
+     - 311.8 to 481.1
+     - 169.4
+     - 107.7
+
+The wide wires carry the trunks with less delay, and the latest register comes 64 ps earlier.
+The rule is in the flow (``flow/pre_global_route.tcl``).
+
+Hold repaired once, at global route
+===================================
+
+The clock tree stage now repairs setup alone, and hold is repaired at global route, after the
+SRAM gates and port registers have been hung on the routed tree. On the new clock tree the
+stage ended with clk_pix hold at -76.2 ps fast and 306 endpoints failing, as expected, and with
+no hold buffer. HOLD_RESULT
+
+Balance of the gated branches on routed clock wires
+===================================================
+
+The balance hangs each clock gate, and each leaf buffer of ungated registers, on the tree net
+that brings its registers nearest the mean arrival, or puts a BUFx4 in front of an early one. Each
+sweep is routed and measured before the next, a move that gained nothing is taken back, and the
+sweep with the least spread is kept. On the clock tree of the new flow (no hold buffers yet, the
+wide rule), the full global route gave 148.1 (311.7 to 459.9, 1% to 99% 320.1 to 450.3).
+
+.. list-table:: Balance attempts on the new clock tree, spread at the slow corner
+   :header-rows: 1
+
+   * - Attempt
+     - after the balance
+     - after every net is routed again
+   * - sweeps on the full route, each routed incrementally, in the global route stage
+     - 196.6 (148.1 before)
+     - not routed again
+   * - the same sweeps on the same route, read in a session of its own (probe)
+     - 71.4 (1% to 99% 369.1 to 414.9)
+     - 104.7 (1% to 99% 379.9 to 453.9)
+   * - clock nets routed alone with the signals held back, then the sweeps
+       (``make clock-balance-probe``)
+     - 144.2 (161.8 before, 1% to 99% 357.2 to 396.4)
+     - 176.7 (1% to 99% 363.9 to 439.0)
+   * - as the last, with the leaf buffers behind each gate as units too (not kept)
+     - 101.9
+     - 168.5 (1% to 99% 356.5 to 495.8)
+
+In the global route stage, 16 of the sweeps' incremental routes ended with congestion
+(GRT-0115), since the full route needed 15 extra iterations to clear its overflow and the wide
+rule takes two tracks. The moved gates' nets detoured, and the latest registers came up to
+667 ps. Read from the saved route in a session of its own, the same sweeps routed without
+congestion and reached 71.4. The global router then apparently sees less of the signals'
+demand, and the balance it gives is not one that the full route keeps.
+
+Every balance came apart when the nets were routed again: the middle 98% of the registers
+closed from 130 to 74 or 75 ps, but the extremes reached 474.6 to 516.3 ps. After the clock-first
+attempt, 29 gated branches lay more than 12 ps off the mean on the full route, most of them late
+(``band[0].u_address_b_gate`` +50.2, ``stream[1].u_slot2_gate`` +46.4, ``band[0].u_data_a_gate``
++43.5). Of the 19 late ones, 15 hang on ``delaynet`` trunk nets. A balance holds only on
+the route that the chip keeps, and the global router routes every net again from scratch, with
+no way to keep the clock nets' routes. None of the attempts is in the flow. ``make
+clock-balance-probe`` repeats the clock-first attempt on the clock tree database.
+
+The next structure to try is to route the clock nets in detail before the signals, with the
+signal nets held back, and to keep those wires through the signals' global and detailed route,
+as the ECO keeps untouched wires (*ECO detailed route of the changed nets*). The balance would
+then be measured on the wires that the chip keeps.
+
+The stage end
+=============
+
+STAGE_END
