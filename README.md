@@ -27,6 +27,15 @@ specification (43,486 against 43,500 within 10%). The requirements' estimate of 
 not reached with the largest curvature parameter, and the plan's section Size derives the
 corrected figure.
 
+The flow at the head of the main line differs from 2c198fb after placement, and has not been
+run to sign-off. The clock tree stage now repairs setup alone, and hold is repaired once, at
+global route, on the routed tree. Every clock net takes a rule of twice the width and spacing on
+M4 to M7. The routed ECO takes out hold buffers that its paths no longer need before it repairs
+(`runs/hold_trim.rst`, judged on the database of record without a route). The head's clock tree
+and global route stages are recorded in `runs/clock_routing.rst`, with the attempts to balance
+the gated branches on routed clock wires, none of which held once every net was routed. The
+table below is from the database of record.
+
 The run took the stages up to the detailed route from the clean run of 6ada1ba, whose scripts
 up to that point are the same at 2c198fb, and ran `make signoff NUM_CORES=14` from there in a
 folder of its own. Each ECO round routed the whole block from its guides in one attempt (54 and
@@ -36,7 +45,8 @@ clean checkout would take about 6 h 49 min on 14 threads, from the two runs' par
 (`runs/guide_reroute_run.rst`). Figures are from that run, recorded in
 `runs/guide_reroute_run.rst` and `runs/signoff.csv`, unless the run column names another
 record. `runs/worst_paths.txt` gives the worst paths by the project's own timing script on the
-same database, with the critical path classes of the specification beside the port paths. The RTL is frozen at commit 549e25b with the outline below.
+same database, with the critical path classes of the specification beside the port paths. The
+RTL is frozen at commit 549e25b with the outline below.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -67,7 +77,11 @@ The clean run of 6ada1ba (`runs/clean_run_6ada1ba.rst`) and, before it, a databa
 four parts of four commits (ae9b2e9 to 21485ba, `runs/eco_rounds.rst`) also passed sign-off.
 A balance of the clk_pix gated branches at the clock tree stage took the register spread there
 from 152.1 to 63.1 ps on the placement estimate, but at global route the spread grew from 187.0
-to 272.3 ps, and the step was taken out again (`runs/clock_targets.rst`).
+to 272.3 ps, and the step was taken out again (`runs/clock_targets.rst`). Balances judged on
+routed clock wires reached 71.4 ps on a route of their own and came to 104.7 to 176.7 ps when
+every net was routed again (`runs/clock_routing.rst`). The DRT-1231 stops of a routed ECO that
+keeps the untouched wires are explained in `runs/eco_detail_route.rst`; a route of the changed
+nets alone ran clean but saved no router time, so the ECO still routes the whole block.
 
 The requirements ask for direction flags in the spare bits of the source line words. The
 design stores none, which is a deviation from the requirements: a word holds six 20-bit pixels
@@ -111,6 +125,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make worst-paths` | the worst setup and hold paths per clock and mode, and the worst clk_pix path of each critical path class (`scripts/path_classes.tsv`), in `build/worst_paths.txt` |
 | `make floorplan-picture` | the floorplan picture of the final database, SRAMs named and cells coloured by unit (`runs/floorplan.png`) |
 | `make eco` | the routed-database ECO on the database saved after detailed routing, in up to three rounds. Each adds and resizes cells (port register clocks, the scan chain heads, long wires split for slew, slew, setup and hold repair, and in the first round the clock repairs), takes out the hold buffers whose paths keep 10 ps of hold at both corners without them where setup is under 100 ps, and routes the whole block again from its guides, then swaps threshold flavours on a new extraction (clk_mem column balance, port branches, SRAM lead trim, hold and setup). The later rounds repair on an extraction that has the earlier rounds' wires. Each round lists the misses, slew violators and far port registers that it left, and a round whose predecessor left none is passed over. A round that has already run on its input, with the flow scripts and constraints unchanged, is kept, so a stopped run goes on from the round where it stopped. Then fill |
+| `make clock-balance-probe` | the clk_pix branch balance on a route of the clock nets alone, then every net routed again, reported on the clock tree database and not kept |
 | `make flow-correlation` | the flow's layer RC of M2 to M7 against OpenRCX on the final database |
 | `make stage-margins` | every setup endpoint of the placement, clock tree and global route databases, less the stage's margin, against the extracted slack at the final layout's 200 worst setup endpoints of each function-mode corner, all clocks together. With `STAGE_MARGINS_WRITE=flow/stage_margins.tsv` it writes the margins that the tables need, rounded up to 5 ps |
 
