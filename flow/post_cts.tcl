@@ -37,12 +37,9 @@ sram_clock_attach 50.0 500.0 2 {{} {estimate_parasitics -placement}}
 estimate_parasitics -placement
 sram_clock_report
 
-# Repair setup at both corners
-# Hold waits for the global route stage, where the gated branches are balanced on routed clock
-# wires. Hold buffers placed here met a clock that moved afterwards, and pix_data[5] ended with
-# seven of them and 116.5 ps of fast hold slack in the run of 2c198fb.
+# Repair setup and hold at both corners
 timing_summary 4_1_cts_tree
-repair_timing_helper -setup
+repair_timing_helper
 
 # Legalise and connect the repair cells
 legalise_repairs
