@@ -73,13 +73,25 @@ repair, on the clock tree database of the flow at 2c198fb:
 The wide wires carry the trunks with less delay, and the latest register comes 64 ps earlier.
 The rule is in the flow (``flow/pre_global_route.tcl``).
 
-Hold repaired once, at global route
-===================================
+Hold repaired once, at global route (not kept)
+==============================================
 
-The clock tree stage now repairs setup alone, and hold is repaired at global route, after the
-SRAM gates and port registers have been hung on the routed tree. On the new clock tree the
-stage ended with clk_pix hold at -76.2 ps fast and 306 endpoints failing, as expected, and with
-no hold buffer. HOLD_RESULT
+The clock tree stage repaired setup alone in one run, and hold was left to the global route stage,
+to be repaired once on the routed tree. The clock tree stage then took 13.8 min instead of
+24.7 min and placed no hold buffer (2,910 in the run of 2c198fb), and it ended with clk_pix hold
+at -114.9 ps slow and -76.2 ps fast (159 and 306 endpoints).
+
+At global route, with the wide rule and no balance, the repair met 2,006 hold endpoints. It ran
+for about 55 minutes and had brought the worst hold slack to -46.7 ps (TNS -401.7) after 2,570
+iterations, with its rate down to a few iterations a minute, when it was stopped. The worst
+endpoint stayed the scan input of ``u_window.band[0].enable2`` throughout. Read on the clock
+tree database, its launch register ``band[0].address_a[0]`` is clocked at 305.1 ps behind the
+``band[0].u_address_a_gate`` branch and the capture register at 473.2 ps behind ungated leaf 4,
+which hangs on the repair buffer ``wire9261`` (a BUFx16f that the clock tree stage's clock net
+repair put on the clock net). The 168 ps between them is what the repair had to make up on that
+shift path, whose setup slack is 862.6 ps. Why the repair did not place that delay was not
+traced. Hold repaired once makes sense only on a tree whose branches are balanced, so the flow
+still repairs hold at the clock tree and again at global route.
 
 Balance of the gated branches on routed clock wires
 ===================================================
@@ -87,8 +99,9 @@ Balance of the gated branches on routed clock wires
 The balance hangs each clock gate, and each leaf buffer of ungated registers, on the tree net
 that brings its registers nearest the mean arrival, or puts a BUFx4 in front of an early one. Each
 sweep is routed and measured before the next, a move that gained nothing is taken back, and the
-sweep with the least spread is kept. On the clock tree of the new flow (no hold buffers yet, the
-wide rule), the full global route gave 148.1 (311.7 to 459.9, 1% to 99% 320.1 to 450.3).
+sweep with the least spread is kept. On the clock tree of the run that left hold to global
+route, with the wide rule, the full global route gave 148.1 (311.7 to 459.9, 1% to 99% 320.1 to
+450.3).
 
 .. list-table:: Balance attempts on the new clock tree, spread at the slow corner
    :header-rows: 1
@@ -131,7 +144,11 @@ signal nets held back, and to keep those wires through the signals' global and d
 as the ECO keeps untouched wires (*ECO detailed route of the changed nets*). The balance would
 then be measured on the wires that the chip keeps.
 
-The stage end
-=============
+The head's global route stage
+=============================
 
-STAGE_END
+The flow at the head keeps the clock tree stage of 2c198fb and adds the wide rule before global
+route. Its global route stage was started on the clock tree database of the run of 2c198fb, and
+it had not ended when this record was written. The wide rule is thus judged on the global route
+alone, before repair (section *A wide rule for the clock nets*), and not yet through the repair,
+the detailed route or an extraction.
