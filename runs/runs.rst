@@ -360,3 +360,63 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - clk_pix registers 1% to 99% 351.5 to 387.3 ps (312.0 to 428.1 before), max less min 121.5 (152.1)
      - *Clock targets: where the misses come from*
+   * - Wide rule on every clock net (clock tree of the run of 2c198fb, probe)
+     - 2c198fb with the rule of f7f6234
+     - global route, before repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - clk_pix spread 169.4 slow, 107.7 fast (201.5 and 147.1 without the rule)
+     - *Clock routing: layers, a wide rule, balance*
+   * - Hold left to the global route stage
+     - f6ffd84
+     - global route, stopped in its hold repair
+     - +29.2 at the clock tree
+     - 0 at the clock tree
+     - -46.7 after 2,570 iterations (2,006 endpoints), stopped
+     - 0 after the first route
+     - not routed
+     - clock tree stage 13.8 min with no hold buffer; not kept
+     - *Clock routing: layers, a wide rule, balance*
+   * - Branch balance on the full route, each sweep routed incrementally
+     - 606c483
+     - global route, stopped after the balance
+     - not read
+     - not read
+     - not read
+     - 0 before the balance
+     - not routed
+     - clk_pix spread 148.1 before, 196.6 after (16 incremental routes ended with congestion)
+     - *Clock routing: layers, a wide rule, balance*
+   * - Clock nets routed alone, balanced, then every net routed (``make clock-balance-probe``)
+     - fa6a31b
+     - global route, before repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - clk_pix spread 161.8 to 144.2 on the clock route, 176.7 after the full route (1% to 99% 363.9 to 439.0)
+     - *Clock routing: layers, a wide rule, balance*
+   * - Hold buffer trim on the final database of record (probe)
+     - b006e9d
+     - final layout, changed nets estimated
+     - +4.9 to +13.1 (project timing)
+     - 0
+     - +2.3 fast, unchanged
+     - not routed
+     - not routed
+     - 20 of 4,767 hold buffers removed, 19 on the pixel inputs
+     - *Hold buffer trim on the routed ECO*
+   * - ECO route of the changed nets (first round of the run of 2c198fb)
+     - scratch version of the ECO route, not kept
+     - detailed route of ECO round 1
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations, no DRT-1231 stop
+     - 1 h 51 min on 6 threads, 10 h 28 min CPU (10 h 40 min for the whole block)
+     - *ECO detailed route of the changed nets*
