@@ -228,18 +228,18 @@ the extracted slack by over 20 ps. With ``STAGE_MARGINS_WRITE`` set, the same ta
 the margins that the tables need, rounded up to 5 ps, to ``flow/stage_margins.tsv``, from
 which the set-up takes them.
 
-The set-up still holds the margins that were written under the earlier reading, which took
-the 200 worst endpoints of each clock and corner. They will be set again from a run of a
-changed flow and confirmed by a second run. The table gives both, with the endpoint that sets
-each margin on the database of record (*Run of the ECO routed from its guides (2c198fb)*),
-all at the slow corner.
+The set-up holds the margins that the database of record (*Run of the ECO routed from its
+guides (2c198fb)*) needs under this reading. They are fixed before the next run, which must
+confirm them, since a margin derived from the run that checks it cannot fail. The table gives
+them beside the margins written under the earlier reading, which took the 200 worst endpoints
+of each clock and corner, with the endpoint that sets each margin, all at the slow corner.
 
 .. list-table:: Stage margins, ps
    :header-rows: 1
 
    * - Stage
-     - In the set-up
-     - Needed, 200 worst of each corner
+     - Earlier reading
+     - In the set-up, 200 worst of each corner
      - Endpoint that sets it (stage and extracted slack)
    * - floorplan
      - 0
@@ -247,15 +247,15 @@ all at the slow corner.
      - no table
    * - place
      - 870
-     - 444.9 (445)
+     - 445 (444.9 needed)
      - ``u_window.skid_spare[5]/D`` (pixel input), 474.1 and 9.2
    * - cts
      - 310
-     - 305.8 (310)
+     - 310 (305.8 needed)
      - ``u_window.skid_main[3]/D`` (pixel input), 330.7 and 4.9
    * - grt
      - 150
-     - 147.9 (150)
+     - 150 (147.9 needed)
      - ``u_window.skid_main[6]/D`` (pixel input), 182.2 and 14.3
    * - route
      - 0

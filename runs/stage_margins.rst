@@ -272,5 +272,13 @@ Not checked: the nominal skew and OCV parts are computed from the derate factors
 run without derates. The load and wire shares of the cells that the hold buffers drive were
 not separated, and only the three setting endpoints and ``band[2].data_b[34]`` were traced.
 That the three moved cells were free to move as neighbours of an SRAM clock gate is inferred
-from that rule and was not traced. The margins were not written to the set-up
-and no run was made with them.
+from that rule and was not traced.
+
+Margins fixed for the next run
+==============================
+
+``scripts/stage_margins.py --write`` was then run on the same tables and wrote place 445, cts
+310 and grt 150 ps to ``flow/stage_margins.tsv``, the margins that this database needs under
+the all-clocks reading. They are set from the run of 2c198fb and held fixed, and the next run of
+the flow, which no margin is derived from, is the one that confirms them. No run has yet been
+made with them.
