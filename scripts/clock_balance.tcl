@@ -123,7 +123,7 @@ proc clock_branch_rate {units} {
             [port_clock_arrival [get_pins [$driver getName]/Y] clk_pix]}]
         lappend rates [expr {max(0.0, $delay) / $distance}]
     }
-    if {![llength $rates]} { utl::error FLW 990 "No clock balance unit lies 10 um or more from its driver." }
+    if {![llength $rates]} { utl::error FLW 962 "No clock balance unit lies 10 um or more from its driver." }
     set rates [lsort -real $rates]
     return [lindex $rates [expr {[llength $rates] / 2}]]
 }
@@ -132,7 +132,7 @@ proc clock_branch_rate {units} {
 proc clock_branch_pad {inst input master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} { utl::error FLW 991 "No buffer master $master_name." }
+    if {$master eq "NULL"} { utl::error FLW 963 "No buffer master $master_name." }
     set pin [$inst findITerm $input]
     set net [$pin getNet]
     set index 0
@@ -197,7 +197,7 @@ proc clock_branch_unpad {inst input} {
         if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
     }
     if {$buffer eq "" || ![string match *_clock_pad* [$buffer getName]]} {
-        utl::error FLW 992 "[$inst getName] is not driven by a pad buffer."
+        utl::error FLW 964 "[$inst getName] is not driven by a pad buffer."
     }
     set upstream [[$buffer findITerm A] getNet]
     $pin disconnect
