@@ -73,6 +73,13 @@ repair, on the clock tree database of the flow at 2c198fb:
 The wide wires carry the trunks with less delay, and the latest register comes 64 ps earlier.
 The rule is in the flow (``flow/pre_global_route.tcl``).
 
+The rule costs the detailed router. A detailed route of the global route of the new clock tree
+with the rule (the clock tree of the run that left hold to global route, before any repair, on
+10 threads) ended its first iteration with 31,442 violations after 37 minutes, against 17,928
+in the detailed route of the database of record. It had not ended when this record was written,
+so whether it converges, and how far the extracted clock arrivals lie from the global route's,
+is not known yet.
+
 Hold repaired once, at global route (not kept)
 ==============================================
 
