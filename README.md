@@ -29,7 +29,8 @@ corrected figure.
 
 The flow at the head of the main line differs from 2c198fb from global route on, and has not
 been run to sign-off. Every clock net takes a rule of twice the width and spacing on M4 to M7,
-which took the clk_pix spread at global route from 201.5 to 169.4 ps before repair, and the
+which took the clk_pix spread at global route from 201.5 to 169.4 ps before repair (a detailed
+route with it began with 31,442 violations against 17,928 and had not ended), and the
 routed ECO takes out hold buffers that its paths no longer need before it repairs
 (`runs/hold_trim.rst`, judged on the database of record without a route). A run that left hold
 to global route, and the attempts to balance the gated branches on routed clock wires, are in
