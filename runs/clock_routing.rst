@@ -71,7 +71,7 @@ repair, on the clock tree database of the flow at 2c198fb:
      - 107.7
 
 The wide wires carry the trunks with less delay, and the latest register comes 64 ps earlier.
-The rule is in the flow (``flow/pre_global_route.tcl``).
+The rule was tried through the whole global route stage (below) and is not in the flow.
 
 The rule costs the detailed router. A detailed route of the global route of the new clock tree
 with the rule (the clock tree of the run that left hold to global route, before any repair, on
@@ -151,11 +151,48 @@ signal nets held back, and to keep those wires through the signals' global and d
 as the ECO keeps untouched wires (*ECO detailed route of the changed nets*). The balance would
 then be measured on the wires that the chip keeps.
 
-The head's global route stage
-=============================
+The wide rule through the global route stage
+============================================
 
-The flow at the head keeps the clock tree stage of 2c198fb and adds the wide rule before global
-route. Its global route stage was started on the clock tree database of the run of 2c198fb, and
-it had not ended when this record was written. The wide rule is thus judged on the global route
-alone, before repair (section *A wide rule for the clock nets*), and not yet through the repair,
-the detailed route or an extraction.
+The flow of 2c198fb with the wide rule added before global route ran its global route stage on
+the clock tree database of the run of 2c198fb (14 threads, with the detailed route above sharing
+the machine). It is compared with the same stage of the clean run of 6ada1ba, which the database
+of record took over. The spreads were read on each stage's database with its global-route
+parasitics.
+
+.. list-table:: End of the global route stage, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - default rule (6ada1ba)
+     - wide rule
+   * - clk_pix spread
+     - 170.3 (316.8 to 487.0)
+     - 184.1 (290.3 to 474.4)
+   * - clk_pix spread, fast
+     - 131.7
+     - 109.8
+   * - clk_pix registers 1% to 99%
+     - 339.1 to 478.8
+     - 303.1 to 438.9
+   * - SRAM leads within 40 to 60 ps
+     - 6 of 12 (24.7 to 80.8)
+     - 3 of 12 (-14.4 to 137.5)
+   * - clk_pix setup, hold (fast hold)
+     - +18.7, +29.7 (+10.0)
+     - +16.6, +10.1 (+10.0)
+   * - hold cells
+     - 4,328
+     - 3,524
+   * - overflow
+     - 0
+     - 0
+   * - stage time, global route in it
+     - 1 h 56 min, 11.4 min
+     - 1 h 30 min, 16.0 min
+
+With the rule the whole tree comes earlier, but the earliest registers gain more than the
+latest, so the spread at the slow corner is 13.8 ps wider at the stage's end, and the SRAM gates
+chosen on the routed tree landed further from their leads. Together with the detailed router's
+extra violations, that gave no case for the rule, and it was taken out of the flow again. The
+800 fewer hold buffers and the shorter stage are worth a second look once the clock is balanced.

@@ -420,3 +420,13 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 router violations, no DRT-1231 stop
      - 1 h 51 min on 6 threads, 10 h 28 min CPU (10 h 40 min for the whole block)
      - *ECO detailed route of the changed nets*
+   * - Wide rule on every clock net, whole global route stage
+     - e71010e
+     - global route with its repair
+     - +16.6
+     - 0
+     - +10.1 (fast +10.0)
+     - 0
+     - not routed
+     - clk_pix spread 184.1 slow, 109.8 fast (170.3 and 131.7 without the rule), 3,524 hold cells (4,328); taken out again
+     - *Clock routing: layers, a wide rule, balance*

@@ -27,14 +27,12 @@ specification (43,486 against 43,500 within 10%). The requirements' estimate of 
 not reached with the largest curvature parameter, and the plan's section Size derives the
 corrected figure.
 
-The flow at the head of the main line differs from 2c198fb from global route on, and has not
-been run to sign-off. Every clock net takes a rule of twice the width and spacing on M4 to M7,
-which took the clk_pix spread at global route from 201.5 to 169.4 ps before repair (a detailed
-route with it began with 31,442 violations against 17,928 and had not ended), and the
-routed ECO takes out hold buffers that its paths no longer need before it repairs
-(`runs/hold_trim.rst`, judged on the database of record without a route). A run that left hold
-to global route, and the attempts to balance the gated branches on routed clock wires, are in
-`runs/clock_routing.rst`; neither is in the flow. The table below is from the database of record.
+The flow at the head of the main line differs from 2c198fb in the routed ECO alone, which now
+takes out hold buffers that its paths no longer need before it repairs (`runs/hold_trim.rst`,
+judged on the database of record without a route), and it has not been run to sign-off. A rule
+of twice the width and spacing for the clock nets, hold repaired once at global route, and the
+attempts to balance the gated branches on routed clock wires were each tried at global route and
+left out (`runs/clock_routing.rst`). The table below is from the database of record.
 
 The run took the stages up to the detailed route from the clean run of 6ada1ba, whose scripts
 up to that point are the same at 2c198fb, and ran `make signoff NUM_CORES=14` from there in a
