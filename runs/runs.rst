@@ -421,7 +421,7 @@ area; the twelve SRAMs add 16,854 um2.
      - 1 h 51 min on 6 threads, 10 h 28 min CPU (10 h 40 min for the whole block)
      - *ECO detailed route of the changed nets*
    * - Wide rule on every clock net, whole global route stage
-     - e71010e
+     - 46e99be
      - global route with its repair
      - +16.6
      - 0

@@ -8,6 +8,14 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(SCL_FLOW)/pre_global_route.tcl
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
 
+# Give every clock net twice the width and spacing on M4 to M7, as the recorded runs had
+create_ndr -name clock_double -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+    -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set rule [$block findNonDefaultRule clock_double]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} { $net setNonDefaultRule $rule }
+}
+
 # Route the clock nets alone
 set held {}
 foreach net [$block getNets] {
