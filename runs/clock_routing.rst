@@ -144,7 +144,9 @@ attempt, 29 gated branches lay more than 12 ps off the mean on the full route, m
 +43.5). Of the 19 late ones, 15 hang on ``delaynet`` trunk nets. A balance holds only on
 the route that the chip keeps, and the global router routes every net again from scratch, with
 no way to keep the clock nets' routes. None of the attempts is in the flow. ``make
-clock-balance-probe`` repeats the clock-first attempt on the clock tree database.
+clock-balance-probe`` repeats the clock-first attempt on the clock tree database. Run at
+48e9ec7, whose probe script adds the wide rule itself, it gave the same figures (144.2 ps on the
+clock route, 176.7 ps slow and 105.1 ps fast after the full route).
 
 The next structure to try is to route the clock nets in detail before the signals, with the
 signal nets held back, and to keep those wires through the signals' global and detailed route,
