@@ -198,3 +198,70 @@ latest, so the spread at the slow corner is 13.8 ps wider at the stage's end, an
 chosen on the routed tree landed further from their leads. Together with the detailed router's
 extra violations, that gave no case for the rule, and it was taken out of the flow again. The
 800 fewer hold buffers and the shorter stage are worth a second look once the clock is balanced.
+
+Clock routed in detail first and held fixed
+===========================================
+
+``make clock-fixed-probe`` (``scripts/clock_fixed_probe.tcl``) runs on the clock tree database
+of the flow at 2c198fb (the same database as the clean run of 6ada1ba; a clean clone of d347a94
+repeated its global-route start figures exactly at 14 threads). It routes the clock nets alone
+with the signal nets held back, balances them on that global route, routes them in detail and
+extracts them, then copies each clock net's wire into special wires, which both routers treat as
+fixed shapes, and routes the signal nets globally around them. Figures at the slow corner in ps,
+8 threads, run in a scratch folder:
+
+.. list-table:: Clock routed first, held fixed
+   :header-rows: 1
+
+   * - Step
+     - clk_pix register spread (slow, fast)
+   * - clock nets alone, global route
+     - 157.9, 95.3
+   * - after the balance on that route (6 sweeps, 102 s)
+     - 57.1, 49.6
+   * - clock nets routed in detail (22 min; 2,428 violations after the first
+       iteration, 0 after the fifth) and extracted
+     - 54.0 (287.8 to 341.8), 35.3
+   * - signals routed globally around the held clock, no overflow
+     - 54.0, 35.3 (the held wires do not move)
+
+Timing with the signals' global-route estimate and the clock's extraction, against the start of
+the global route stage of the clean run of 6ada1ba (same clock tree database, same constraints,
+before any repair):
+
+.. list-table:: Start of the global route stage
+   :header-rows: 1
+
+   * - Figure
+     - clock held fixed
+     - 6ada1ba
+   * - clk_pix setup WNS, TNS (slow)
+     - +118.4, 0
+     - -229.0, -3,912.4
+   * - clk_pix hold WNS, TNS, endpoints (slow)
+     - -53.9, -775.3, 67
+     - -63.1, -2,546.5, 228
+   * - clk_pix hold WNS, TNS, endpoints (fast)
+     - -34.6, -4,346.4, 598
+     - -86.6, -21,367.4, 611
+
+Part of the setup gain is the estimate itself: the global route's estimate puts the clock leaves
+30 to 70 ps later than their extraction. Things met on the way:
+
+- ``pin_access`` stops with a segmentation fault in ``dbITerm::setAccessPoint`` when the clock
+  nets are special nets with wires; it runs clean with the clock nets as ordinary routed nets, and
+  the wires are held after it.
+- The balance and the SRAM gate choices made on the clock's global route move once the clock is
+  extracted. Chosen on the estimate, the SRAM leads came to 22.4 to 69.8 ps after extraction.
+  Balanced again on the extraction, with the changed nets estimated and routed in detail again
+  (42 nets, about as long as the first detailed route of the clock), the spread came to 53.6 ps
+  slow and 46.9 ps fast in a trial of the whole global route stage; done in the other order (SRAM
+  gates first, then the balance) it came to 67.2 to 74.0 ps, and the SRAM leads drifted.
+- In that trial the flow's placement check after the antenna step failed (DPL-0033, blocked
+  layers at 7,402 and then 7,416 cells): the held clock shapes over the register pins read as
+  blockages. The stage did not finish, so no end-of-stage, detailed-route or sign-off figure
+  exists for this structure, and it is not in the flow.
+
+This is the only attempt that has held the balance under 60 ps on routed, extracted clock wires
+with every signal routed around them. What remains is the placement check against the held
+shapes, the SRAM leads on the extraction, and the detailed route and ECO with the clock held.

@@ -77,7 +77,10 @@ A balance of the clk_pix gated branches at the clock tree stage took the registe
 from 152.1 to 63.1 ps on the placement estimate, but at global route the spread grew from 187.0
 to 272.3 ps, and the step was taken out again (`runs/clock_targets.rst`). Balances judged on
 routed clock wires reached 71.4 ps on a route of their own and came to 104.7 to 176.7 ps when
-every net was routed again (`runs/clock_routing.rst`). The DRT-1231 stops of a routed ECO that
+every net was routed again (`runs/clock_routing.rst`). A clock routed in detail first and held fixed while the signals are routed around it kept a
+spread of 54.0 ps (slow) with no overflow at global route (`make clock-fixed-probe`,
+`runs/clock_routing.rst`), but is not yet in the flow: in a trial of the whole global route stage
+the placement check failed on the held shapes. The DRT-1231 stops of a routed ECO that
 keeps the untouched wires are explained in `runs/eco_detail_route.rst`; a route of the changed
 nets alone ran clean but saved no router time, so the ECO still routes the whole block.
 
