@@ -51,3 +51,11 @@ What is left to cut, largest first:
 - the slew and capacitance repair at global route (30 min), run with a 20% margin.
 
 At 14 threads the aim of 5 hours asks for about 1 h 50 min of these.
+
+A clean clone of d347a94, run with ``make signoff NUM_CORES=14`` and an empty build folder,
+gave these stage times from its logs: synthesis to detailed placement about 8 min, clock tree
+12 min 8 s, global route 1 h 9 min 52 s, detailed route 1 h 7 min 14 s. Its global route stage
+started from the same figures as the clean run of 6ada1ba. The first ECO round's detailed route
+was then killed by the kernel for want of memory (25.5 GB resident at 14 threads) while clock
+probes shared the machine, so this run gave no ECO or sign-off figure. A detailed route at 14
+threads needs the machine's memory to itself.
