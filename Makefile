@@ -18,7 +18,7 @@ SOURCE_DATES := $(shell bash scripts/source_dates.sh $(BUILD))
 
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
-	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair views \
+	check-final hold-buffers clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair views \
 	worst-paths-test floorplan-picture
 
 all: place
@@ -225,6 +225,10 @@ SCL_CLOCK_REPORT ?= $(BUILD)/clock_report.txt
 check-final: tech
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final SCL_DB=$(SCL_DB)
 
+hold-buffers: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
+		SCL_HOLD_REPORT=$(BUILD)/hold_buffers.txt
+
 clock-report: tech
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report SCL_DB=$(SCL_DB) \
 		SCL_SPEF_SLOW=$(SCL_SPEF_SLOW) SCL_SPEF_FAST=$(SCL_SPEF_FAST) \
@@ -375,7 +379,7 @@ ci:
 # Every check runs even when an earlier one fails, and the summary names those that failed. The
 # project checks run one after another beside the command, which takes six processes, and its
 # output follows theirs.
-SIGNOFF_CHECKS = check-final clock-report scan-flush reset-xcheck check-floorplan worst-paths \
+SIGNOFF_CHECKS = check-final hold-buffers clock-report scan-flush reset-xcheck check-floorplan worst-paths \
 	flow-correlation stage-margins check-scripts-test scan-flush-test reset-xcheck-test worst-paths-test \
 	check-floorplan-test flow-checks-test
 

@@ -121,6 +121,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make views` | the hand-off views of the final database in `build/discovery_scl/handoff`: GDS, abstract LEF, the netlist without fill, decap and tap cells, and SPEF and a func-mode Liberty timing model for each corner. Each mode's SDC is its file in `constraints` as OpenSTA writes it when read after the clock tree, with propagated clocks, each port budget's reference register and the test ports held |
 | `make signoff` | `make final`, then `signoff run` with `--record` and, beside it, every project check below |
 | `make check-final` | outline, starting utilisation, placed instances and SLVT share of the final database |
+| `make hold-buffers` | the hold buffers (`hold<N>`) in each stage database of the run and in the final netlist, in `build/hold_buffers.txt` |
 | `make clock-report` | skew, insertion delay, SRAM clock leads and clock slew per clock, corner and mode |
 | `make scan-flush` | the scan shift simulation through every chain of the final netlist |
 | `make worst-paths` | the worst setup and hold paths per clock and mode, and the worst clk_pix path of each critical path class (`scripts/path_classes.tsv`), in `build/worst_paths.txt` |
