@@ -19,6 +19,7 @@ SOURCE_DATES := $(shell bash scripts/source_dates.sh $(BUILD))
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
 	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair views \
+	views-readback \
 	worst-paths-test floorplan-picture
 
 all: place
@@ -193,6 +194,31 @@ views: tech
 		test -s $(HANDOFF)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
 	@echo "views: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+# Read-back of the hand-off views
+# Each corner's abstract and timing model, and each corner's parasitics on the netlist, load in a
+# session of their own. The shift constraints are read once, at the slow corner. READBACK_HANDOFF
+# can name another folder of views, as the bad-input test does.
+READBACK_HANDOFF ?= $(HANDOFF)
+READBACK_DIR ?= $(BUILD)/views_readback
+READBACK_REPORT ?= $(BUILD)/views_readback.txt
+
+views-readback: tech
+	rm -rf $(READBACK_DIR) $(READBACK_REPORT)
+	mkdir -p $(READBACK_DIR)
+	failed=""; \
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/readback_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+			LOG_DIR=$(READBACK_DIR) SCL_CORNER=$$corner SCL_HANDOFF=$(READBACK_HANDOFF) SCL_READBACK=$(READBACK_DIR) \
+			|| failed="$$failed abstract_$$corner"; \
+	done; \
+	for view in slow:func fast:func slow:shift; do \
+		corner=$${view%:*}; mode=$${view#*:}; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/readback_parasitics.tcl RUN_LOG_NAME_STEM=parasitics_$${corner}_$$mode \
+			LOG_DIR=$(READBACK_DIR) SCL_CORNER=$$corner SCL_MODE=$$mode SCL_HANDOFF=$(READBACK_HANDOFF) \
+			SCL_READBACK=$(READBACK_DIR) || failed="$$failed parasitics_$${corner}_$$mode"; \
+	done; \
+	tclsh scripts/readback_report.tcl $(READBACK_HANDOFF) $(READBACK_DIR) $(READBACK_REPORT) "$$failed"
 
 # Checks on the placed database
 # Both run in the flow's environment. check-place reads each mode's constraints on its own.
