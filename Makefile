@@ -19,7 +19,7 @@ SOURCE_DATES := $(shell bash scripts/source_dates.sh $(BUILD))
 .PHONY: all tech synth floorplan global-place place early ci ci-place check-place check-floorplan clean-flow \
 	model-test cases-check bench function reset-xcheck picture cts global-route route eco final worst-paths reset-xcheck-test check-floorplan-test \
 	check-final clock-report check-scripts-test scan-flush scan-flush-test signoff signoff-run eco-repair views \
-	views-readback \
+	views-readback views-readback-test \
 	worst-paths-test floorplan-picture
 
 all: place
@@ -219,6 +219,9 @@ views-readback: tech
 			SCL_READBACK=$(READBACK_DIR) || failed="$$failed parasitics_$${corner}_$$mode"; \
 	done; \
 	tclsh scripts/readback_report.tcl $(READBACK_HANDOFF) $(READBACK_DIR) $(READBACK_REPORT) "$$failed"
+
+views-readback-test:
+	READBACK_TEST_DIR=$(BUILD)/views_readback_test bash tests/views_readback_test.sh $(READBACK_HANDOFF)
 
 # Checks on the placed database
 # Both run in the flow's environment. check-place reads each mode's constraints on its own.
