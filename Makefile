@@ -196,8 +196,8 @@ views: tech
 	@echo "views: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 
 # Read-back of the hand-off views
-# Each corner's abstract and timing model, and each corner's parasitics on the netlist, load in a
-# session of their own. The shift constraints are read once, at the slow corner. READBACK_HANDOFF
+# Each corner's abstract and timing model, and each corner's parasitics on the netlist, load in an
+# OpenROAD run of their own. The shift constraints are read once, at the slow corner. READBACK_HANDOFF
 # can name another folder of views, as the bad-input test does.
 READBACK_HANDOFF ?= $(HANDOFF)
 READBACK_DIR ?= $(BUILD)/views_readback

@@ -10,7 +10,7 @@ proc record {status item detail} {
     if {$status eq "FAIL"} { incr failures }
 }
 
-# Stop the session after a failure that leaves nothing further to check
+# Stop the run after a failure that leaves nothing further to check
 proc stop {} {
     global section
     close $section
