@@ -119,6 +119,7 @@ checks, `signoff run --early` on the placed database, and the floorplan check.
 | `make final` | the clock tree, routing, the ECO, fill and GDS, copied to `build/discovery_scl` |
 | `make eco-repair` | the second and third ECO rounds alone, on a database whose first round has run, then fill |
 | `make views` | the hand-off views of the final database in `build/discovery_scl/handoff`: GDS, abstract LEF, the netlist without fill, decap and tap cells, and SPEF and a func-mode Liberty timing model for each corner. Each mode's SDC is its file in `constraints` as OpenSTA writes it when read after the clock tree, with propagated clocks, each port budget's reference register and the test ports held |
+| `make views-readback` | reads each view back once: the abstract and each corner's timing model into OpenROAD on a generated top, and each corner's parasitics with the func and shift constraints into OpenSTA on the hand-off netlist, in `build/views_readback.txt`. It fails on a missing view, a read error or warning, a pin that differs, a loaded net without parasitics or a missing report line (`make views-readback-test` shows each) |
 | `make signoff` | `make final`, then `signoff run` with `--record` and, beside it, every project check below |
 | `make check-final` | outline, starting utilisation, placed instances and SLVT share of the final database |
 | `make hold-buffers` | the hold buffers (`hold<N>`) in each stage database of the run and in the final netlist, in `build/hold_buffers.txt` |
@@ -153,3 +154,4 @@ The project needs these tools installed on the machine:
 | Icarus Verilog 13 | the four-state reset simulation and the scan shift simulation |
 | KLayout with its Python module | the layout picture |
 | Python 3 with NumPy | the reference model and the case generator |
+| Tcl 8.6 (`tclsh`) | the read-back report of the hand-off views |
