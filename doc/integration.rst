@@ -159,6 +159,32 @@ at the mean arrival. The timing models give each input's setup and hold and each
 delay against the clock at the block's pin, with the tree inside the block included, so at the
 top you time the block's ports from its clock pins like those of any other cell.
 
+Resets
+======
+
+``rst_pix_n`` is asynchronous and is synchronised inside the block by two flops.
+``ahb_hresetn`` is synchronous to ``clk_ahb`` and goes to the registers directly, as AHB-Lite
+expects. ``clk_mem`` and the bus stages have no reset. Either reset can be applied alone, and
+``test_mode`` holds both internal resets inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What the top must provide
+   * - ``rst_pix_n``
+     - low across 4 rising edges of a running ``clk_pix``
+     - Any edge, since the block synchronises it. Release it only with ``clk_pix`` running.
+   * - ``ahb_hresetn``
+     - low at 2 rising edges of a running ``clk_ahb``
+     - Assertion and release timed to ``clk_ahb`` like any AHB input, by the budgets in the
+       constraints
+
+``pix_ready`` goes low at the third edge after ``rst_pix_n`` is first sampled low and stays low
+until a configuration has reached the pixel side after the reset. The document
+*Discovery-SCL specification*, section *Resets*, gives what each reset clears.
+
 Scan
 ====
 

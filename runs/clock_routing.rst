@@ -258,10 +258,68 @@ Part of the setup gain is the estimate itself: the global route's estimate puts 
   slow and 46.9 ps fast in a trial of the whole global route stage; done in the other order (SRAM
   gates first, then the balance) it came to 67.2 to 74.0 ps, and the SRAM leads drifted.
 - In that trial the flow's placement check after the antenna step failed (DPL-0033, blocked
-  layers at 7,402 and then 7,416 cells): the held clock shapes over the register pins read as
-  blockages. The stage did not finish, so no end-of-stage, detailed-route or sign-off figure
-  exists for this structure, and it is not in the flow.
+  layers at 7,402 and then 7,416 cells). A check on the probe's database found the cause: with
+  only the held M3 shapes the check fails the same 7,414 cells, and with every other layer held
+  and M3 left out it fails none.
 
-This is the only attempt that has held the balance under 60 ps on routed, extracted clock wires
-with every signal routed around them. What remains is the placement check against the held
-shapes, the SRAM leads on the extraction, and the detailed route and ECO with the clock held.
+Trials of the whole global route stage
+--------------------------------------
+
+Three trials, the one above among them, ran the global route stage (``make do-5_1_grt`` through
+the flow, 6 threads, from the same clock tree database) on a line of the flow that main keeps in
+its history but not in its files (commits 6788177, 8d577eb and 743b2d7, in ``flow/clock_route.tcl``
+and the global route hooks). Each stopped at a new fault, listed here with its fix in the next
+trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Stopped at
+     - Cause and fix
+   * - 1
+     - the placement check after the antenna step (DPL-0033)
+     - held M3 shapes read as blocking the cells under them. The placement check and the
+       legaliser now run with the clock wires put back as routed wires, and the wires are held
+       again after them. The clock cells stay locked meanwhile.
+   * - 2
+     - the first slew and capacitance repair, 1 h 42 min into the stage (RSZ-3006)
+     - the held clock's cells were set dont_touch, and repair cannot buffer the input of a
+       dont_touch cell (a register's D pin, then a clock gate's SE pin). The cells are now only
+       locked.
+   * - 3
+     - the legaliser after that repair (DPL-0033, 10 overlaps), resumed from trial 2's clock
+       database with the hook's clock steps left out
+     - the repair upsized 10 locked registers (SDFHx1 to SDFHx2 and SDFHx4), which then
+       overlapped their neighbours and tap cells. Not fixed. A sink that changes size or place
+       needs its clock net routed again in detail before the detailed route stage holds it, or the
+       sinks must be kept out of sizing.
+
+Figures of trial 2 up to its stop, slow and fast corner in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk_pix register spread
+   * - clock nets alone, global route
+     - 157.9, 95.3
+   * - balanced on that route
+     - 74.8, 61.3
+   * - routed in detail and extracted
+     - 66.2, 42.9
+   * - balanced again on the extraction, SRAM gates hung, 17 loadless buffers removed and the
+       49 changed nets routed in detail again
+     - 63.5, 46.9
+   * - signals routed globally around the held clock (0 overflow, 7 min 22 s)
+     - 63.5, 46.9
+
+At that point the SRAM leads were 12.7 to 54.7 ps with 8 of 12 inside 40 to 60 ps, and the
+timing before repair was clk_pix setup +112.3 ps (slow), hold -47.9 ps at 116 endpoints (slow)
+and -29.2 ps at 796 endpoints (fast). The balance on the extraction measures each changed net on
+the global route's estimate, which runs 30 to 70 ps late at the leaves, so its sweeps moved the
+spread both ways (62.8 to 92.7 ps) before the changed nets were routed in detail again.
+
+This is the only structure that has held the balance near 60 ps on routed, extracted clock wires
+with every signal routed around them. It is not in the flow: no trial has finished the global
+route stage, and the detailed route and ECO with the clock held are untried.
