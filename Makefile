@@ -100,7 +100,8 @@ route: global-route
 # script that a round comes to read must join this list.
 ECO_SOURCES = constraints flow/config.mk flow/cts.mk $(TECH)/setup.mk $(TECH)/layer_rc.tcl \
 	$(addprefix flow/,eco_route.tcl eco_detail_route.tcl eco_stage.tcl eco_vt.tcl extract.tcl \
-	timing_summary.tcl legalise.tcl power_eco.tcl sram_clock.tcl port_clock.tcl clock_eco.tcl hold_trim.tcl)
+	timing_summary.tcl legalise.tcl power_eco.tcl sram_clock.tcl port_clock.tcl clock_eco.tcl hold_trim.tcl \
+	clock_route.tcl)
 
 define eco_round
 	set -e; open=$(RESULTS)/5_2_route_eco$(1)_open.txt; \
@@ -235,7 +236,7 @@ check-scripts-test: tech
 
 # Layer RC and stage margins against the extracted final layout
 # The correlation extracts again in a session of its own and never saves the database.
-.PHONY: flow-correlation stage-margins flow-checks-test clock-balance-probe
+.PHONY: flow-correlation stage-margins flow-checks-test clock-balance-probe clock-fixed-probe
 REPORTS = $(WORK)/reports/asap7/discovery_scl/base
 FINAL_SPEF = $(RESULTS)/6_final.spef
 STAGE_TABLES = $(REPORTS)/3_5_place_dp_endpoint_slack.tsv $(REPORTS)/4_cts_endpoint_slack.tsv \
@@ -264,6 +265,9 @@ stage-margins: tech
 # Clock-first balance of the clk_pix branches on the clock tree database, reported and not kept
 clock-balance-probe: tech
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_balance_probe.tcl RUN_LOG_NAME_STEM=clock_balance_probe
+
+clock-fixed-probe: tech
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_fixed_probe.tcl RUN_LOG_NAME_STEM=clock_fixed_probe
 
 flow-checks-test:
 	FLOW_CHECKS_TEST_DIR=$(BUILD)/flow_checks_test bash tests/flow_checks_test.sh

@@ -26,5 +26,7 @@ export POST_GLOBAL_ROUTE_TCL = $(SCL_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route
+# The clock nets keep the wires that the global route stage gave them (clock_route.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(SCL_FLOW)/pre_detail_route.tcl
 # The routed-database ECO runs at the end of this stage, on a copy saved before it.
 export POST_DETAIL_ROUTE_TCL = $(SCL_FLOW)/post_detail_route.tcl

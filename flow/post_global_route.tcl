@@ -4,29 +4,22 @@ source $::env(SCL_FLOW)/timing_summary.tcl
 source $::env(SCL_FLOW)/sram_clock.tcl
 source $::env(SCL_FLOW)/legalise.tcl
 
-# Report with the global-route parasitics
+# Report with the global-route parasitics of the signals and the clock's extracted parasitics
+# The clock nets were routed in detail, balanced and held fixed before the signals were routed
+# (pre_global_route.tcl), and the SRAM clock gates and the port registers were hung on that tree.
 estimate_parasitics -global_routing
+clock_route_parasitics $::clock_route_spef
 sram_clock_report
 timing_summary 5_1_grt_routed
 
-# Hang the SRAM clock gates on the tree again, now with routed clock nets
-# With global-route parasitics the registers' clock came about 90 ps later than with the
-# placement estimate and the SRAMs' about 10 ps later, because the leaf nets run on M2 and M3
-# through many vias, and the leads grew from 34-67 ps to 36-148 ps. Every change is routed before
-# its arrival is measured.
-sram_clock_attach 50.0 500.0 2 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
-
-# Bring the clk_pix port registers near the clock's mean arrival, and start each scan chain near it
-# With the port registers left for the routed ECO, the skid registers lay 62 to 67 ps after the
-# mean at global route, the zero minimum delay at pix_data took up to 12 hold buffers a bit, and
-# the legaliser spread 124 cells up to 80 um from the full top rows, which cost 893 ps of setup.
+# Start each scan chain near the clock's mean arrival
 # A chain head chosen after global route also made a scan path that no stage had timed.
 source $::env(SCL_FLOW)/port_clock.tcl
-port_clock_attach clk_pix 40.0 30.0 200 {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
 global_route -start_incremental
 port_scan_head clk_pix 40.0
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+clock_route_parasitics $::clock_route_spef
 
 # Read the constraints again, so that the port budgets count from the routed tree's mean
 set ::clock_tree_built 1
@@ -38,6 +31,7 @@ set_propagated_clock [all_clocks]
 # EST-0104 (inconsistent parasitics state).
 estimate_parasitics -placement
 estimate_parasitics -global_routing
+clock_route_parasitics $::clock_route_spef
 sram_clock_report
 timing_summary 5_1_grt_attached
 
@@ -57,6 +51,7 @@ legalise_repairs
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
+clock_route_parasitics $::clock_route_spef
 global_route -start_incremental
 repair_timing_helper
 legalise_repairs
@@ -67,6 +62,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # the fast corner fell from +10 ps to -11.1 ps at 12 endpoints. In another its second attempt
 # moved hold buffers up to 80 um, and setup fell to -868 ps with hold still met.
 estimate_parasitics -global_routing
+clock_route_parasitics $::clock_route_spef
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "After legalisation: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -77,7 +73,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     legalise_repairs
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
     estimate_parasitics -global_routing
+    clock_route_parasitics $::clock_route_spef
 }
 
 sram_clock_report
+clock_branch_spread "end of the global route stage"
 timing_summary 5_1_grt
+
+# Put the clock wires back as routed wires for the database of this stage
+clock_route_unlock $::clock_route_locked
+clock_route_thaw $::clock_route_frozen

@@ -26,3 +26,43 @@ foreach side {west east} {
     puts "Placement: $moved register output cells join the $side bus column"
 }
 legalise_repairs
+
+# Route the clock nets first, balance them on their own route and hold them fixed
+# The hook runs inside a procedure, so what the later hooks of this stage read is kept in globals.
+source $::env(SCL_FLOW)/clock_route.tcl
+source $::env(SCL_FLOW)/clock_balance.tcl
+source $::env(SCL_FLOW)/timing_summary.tcl
+set ::clock_route_spef $::env(RESULTS_DIR)/5_1_grt_clock.spef
+set held [clock_route_hold]
+global_route -congestion_iterations 30
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+clock_branch_spread "clock nets routed globally"
+sram_clock_report
+
+# Balance the clk_pix gated branches and leaves, then hang the SRAM clock gates and the port
+# registers on the balanced tree
+# Every change is routed before its arrival is measured. With the clock nets alone this takes
+# seconds a change, where the same choices among every routed net took about 43 minutes.
+# With the clock nets alone on the global route of the clock tree of 2c198fb, the balance took the
+# register spread from 157.9 to 57.1 ps, and to 54.0 ps once the clock was routed in detail and
+# extracted (runs/clock_routing.rst).
+set update {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 6 $update
+sram_clock_attach 50.0 500.0 2 $update
+port_clock_attach clk_pix 40.0 30.0 200 $update
+clock_branch_spread "clock nets balanced on their global route"
+
+# Route the clock nets in detail, extract them and hold them fixed
+set arguments {-verbose 1}
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_1_grt_clock_drc.rpt {*}$arguments
+clock_route_extract $::clock_route_spef
+clock_branch_spread "clock nets routed in detail"
+sram_clock_report
+set ::clock_route_frozen [clock_route_freeze]
+set ::clock_route_locked [clock_route_lock]
+clock_route_release $held

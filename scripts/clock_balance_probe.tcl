@@ -6,7 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(SCL_FLOW)/pre_global_route.tcl
-source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+source $::env(SCL_FLOW)/clock_balance.tcl
 
 # Give every clock net twice the width and spacing on M4 to M7, as the recorded runs had
 create_ndr -name clock_double -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \

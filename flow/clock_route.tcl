@@ -1,0 +1,122 @@
+# Clock nets routed first and held fixed
+
+# The clock nets are routed alone, globally and then in detail, with the signal nets held back,
+# and balanced on that route. Their wires are then held as special wires, which both routers
+# treat as fixed shapes, while the signal nets are routed around them, and put back as routed
+# wires at the end of each stage, so that extraction and sign-off read them as ordinary wires.
+# A balance judged on the global route of the clock alone came apart once every net was routed
+# again, because the clock wires then detoured around the signals.
+
+# Return the clock nets that the routers route
+proc clock_route_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Hold back every signal net, so that the routers see the clock nets alone, and return them
+proc clock_route_hold {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        $net setSpecial
+        lappend held $net
+    }
+    puts "Clock route: [llength $held] signal nets held back, [llength [clock_route_nets]] clock nets to route"
+    return $held
+}
+
+# Release the signal nets held back
+proc clock_route_release {held} {
+    foreach net $held { $net clearSpecial }
+}
+
+# Extract the routed nets and read their parasitics at both corners
+# Only the clock nets have wires when this runs, so the file holds the clock's parasitics.
+proc clock_route_extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    clock_route_parasitics $spef
+}
+
+# Read the clock's extracted parasitics over whatever the estimate gave the clock nets
+proc clock_route_parasitics {spef} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# Hold every routed clock net's wire as special wires, and return the nets with their wires
+# Each segment becomes a rectangle and each via a via of the same kind at the same place. The
+# routed wire is detached and kept, to be put back by clock_route_thaw in the same session.
+proc clock_route_freeze {} {
+    set frozen {}
+    set shapes 0
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach net [clock_route_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbWirePathItr_begin $itr $wire
+        while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+            while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[odb::dbShape_isVia $shape]} {
+                    lassign [odb::dbShape_getViaXY $shape] x y
+                    set via [odb::dbShape_getTechVia $shape]
+                    if {$via eq "NULL"} { set via [odb::dbShape_getVia $shape] }
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
+                        [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
+                }
+                incr shapes
+            }
+        }
+        odb::dbWire_detach $wire
+        $net setSpecial
+        lappend frozen $net $wire
+    }
+    puts "Clock route: [expr {[llength $frozen] / 2}] clock nets held fixed as $shapes special shapes"
+    return $frozen
+}
+
+# Put the held clock wires back as routed wires
+proc clock_route_thaw {frozen} {
+    foreach {net wire} $frozen {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        odb::dbWire_attach $wire $net
+    }
+    puts "Clock route: [expr {[llength $frozen] / 2}] clock nets routed again as ordinary wires"
+}
+
+# Lock every cell on a clock net, and set the clock sinks dont_touch, and return the locked cells
+# A cell that moved or changed size would leave its held clock wire ending off its pin.
+proc clock_route_lock {} {
+    set locked {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] ne "PLACED" || [info exists seen([$inst getName])]} continue
+            set seen([$inst getName]) 1
+            $inst setPlacementStatus LOCKED
+            $inst setDoNotTouch 1
+            lappend locked $inst
+        }
+    }
+    puts "Clock route: [llength $locked] cells on clock nets locked"
+    return $locked
+}
+
+# Free the cells that clock_route_lock locked
+proc clock_route_unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 0
+    }
+}
