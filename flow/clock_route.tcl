@@ -120,3 +120,29 @@ proc clock_route_unlock {locked} {
         $inst setDoNotTouch 0
     }
 }
+
+# Remove the clock buffers that drive nothing, as the balance can leave them
+# A buffer whose every load moved to other nets is taken out with its net, and so on up the tree.
+proc clock_route_prune {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+            set iterms [$net getITerms]
+            if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
+            set inst [[lindex $iterms 0] getInst]
+            if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            puts "Clock route: [$inst getName] drives nothing and is removed"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    puts "Clock route: $removed clock buffers without loads removed"
+}

@@ -40,18 +40,23 @@ estimate_parasitics -global_routing
 clock_branch_spread "clock nets routed globally"
 sram_clock_report
 
-# Balance the clk_pix gated branches and leaves, then hang the SRAM clock gates and the port
-# registers on the balanced tree
+# Hang the SRAM clock gates on the tree, balance the clk_pix gated branches and leaves, hang the
+# SRAM gates again on the balanced tree, and bring the port registers near its mean
+# Hung after the balance alone, the SRAM gates' loads took the spread from 57.1 to 90.5 ps.
 # Every change is routed before its arrival is measured. With the clock nets alone this takes
 # seconds a change, where the same choices among every routed net took about 43 minutes.
 # With the clock nets alone on the global route of the clock tree of 2c198fb, the balance took the
 # register spread from 157.9 to 57.1 ps, and to 54.0 ps once the clock was routed in detail and
 # extracted (runs/clock_routing.rst).
 set update {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
+sram_clock_attach 50.0 500.0 1 $update
 clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 6 $update
-sram_clock_attach 50.0 500.0 2 $update
+sram_clock_attach 50.0 500.0 1 $update
 port_clock_attach clk_pix 40.0 30.0 200 $update
 clock_branch_spread "clock nets balanced on their global route"
+global_route -start_incremental
+clock_route_prune
+global_route -end_incremental -allow_congestion
 
 # Route the clock nets in detail, extract them and hold them fixed
 set arguments {-verbose 1}
@@ -63,6 +68,17 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_1_grt_clock_drc.rpt {*}$argumen
 clock_route_extract $::clock_route_spef
 clock_branch_spread "clock nets routed in detail"
 sram_clock_report
-set ::clock_route_frozen [clock_route_freeze]
-set ::clock_route_locked [clock_route_lock]
 clock_route_release $held
+
+# Hold the clock wires fixed once the flow's pin access has run, before it routes the signals
+# Pin access must see the clock nets as ordinary routed nets: with their wires held as special
+# wires it stopped with a segmentation fault in dbITerm::setAccessPoint. The flow calls
+# pin_access next and then global_route, so pin_access is wrapped once to hold the clock after it.
+rename ::pin_access ::clock_route_pin_access
+proc ::pin_access {args} {
+    ::clock_route_pin_access {*}$args
+    rename ::pin_access {}
+    rename ::clock_route_pin_access ::pin_access
+    set ::clock_route_frozen [clock_route_freeze]
+    set ::clock_route_locked [clock_route_lock]
+}

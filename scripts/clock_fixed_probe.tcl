@@ -126,6 +126,10 @@ foreach net [clock_fixed_nets] {
 }
 
 # Hold the clock wires fixed and route the signals around them
+# Pin access runs first, with the clock nets as ordinary routed nets: with their wires held as
+# special wires, pin_access stopped with a segmentation fault in dbITerm::setAccessPoint.
+foreach net $held { $net clearSpecial }
+pin_access
 set frozen {}
 set shapes 0
 foreach net [clock_fixed_nets] {
@@ -134,8 +138,6 @@ foreach net [clock_fixed_nets] {
     incr shapes $count
 }
 puts "Clock fixed probe: [expr {[llength $frozen] / 2}] clock nets held as $shapes special shapes"
-foreach net $held { $net clearSpecial }
-pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5
 estimate_parasitics -global_routing
 foreach corner {slow fast} { read_spef -corner $corner $spef }
