@@ -50,7 +50,10 @@ proc clock_route_parasitics {spef} {
 # Hold every routed clock net's wire as special wires, and return the nets with their wires
 # Each segment becomes a rectangle and each via a via of the same kind at the same place. The
 # routed wire is detached and kept, to be put back by clock_route_thaw in the same session.
-proc clock_route_freeze {} {
+# With pin_vias 0 the vias down to M1 are left out. The global router does not see them, and the
+# placement check read their M1 shapes on the clock pins as blocked cells (DPL-0010 for 7,402
+# cells, then DPL-0033), so the global route stage leaves them out; the detailed route keeps them.
+proc clock_route_freeze {{pin_vias 1}} {
     set frozen {}
     set shapes 0
     set itr [odb::new_dbWirePathItr]
@@ -67,7 +70,13 @@ proc clock_route_freeze {} {
                 if {[odb::dbShape_isVia $shape]} {
                     lassign [odb::dbShape_getViaXY $shape] x y
                     set via [odb::dbShape_getTechVia $shape]
-                    if {$via eq "NULL"} { set via [odb::dbShape_getVia $shape] }
+                    if {$via eq "NULL"} {
+                        set via [odb::dbShape_getVia $shape]
+                        set bottom [[$via getBottomLayer] getName]
+                    } else {
+                        set bottom [[$via getBottomLayer] getName]
+                    }
+                    if {!$pin_vias && $bottom eq "M1"} continue
                     odb::dbSBox_create $swire $via $x $y NONE
                 } else {
                     odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
@@ -145,4 +154,55 @@ proc clock_route_prune {} {
         }
     }
     puts "Clock route: $removed clock buffers without loads removed"
+}
+
+# Return every clock net's pins, by net name
+proc clock_route_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    }
+    return $pins
+}
+
+# Note the clock nets' pins, so that later changes can be found
+proc clock_route_mark {} {
+    set ::clock_route_snapshot [clock_route_pins]
+    set ::clock_route_changed [dict create]
+}
+
+# Estimate the clock nets whose pins changed since the last call, and keep the extraction for the rest
+# The changed nets read the global route's estimate until clock_route_redetail routes them again.
+proc clock_route_estimate_changed {} {
+    set now [clock_route_pins]
+    set estimated 0
+    dict for {name pins} $now {
+        if {[dict exists $::clock_route_snapshot $name] && [dict get $::clock_route_snapshot $name] eq $pins} continue
+        est::estimate_parasitic_net [sta::find_net $name]
+        dict set ::clock_route_changed $name 1
+        incr estimated
+    }
+    dict for {name pins} $::clock_route_snapshot {
+        if {![dict exists $now $name]} { dict unset ::clock_route_changed $name }
+    }
+    set ::clock_route_snapshot $now
+    return $estimated
+}
+
+# Route the changed clock nets in detail again and read the new extraction
+proc clock_route_redetail {arguments spef} {
+    set block [ord::get_db_block]
+    set cleared 0
+    foreach name [dict keys $::clock_route_changed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr cleared
+    }
+    puts "Clock route: $cleared changed clock nets routed in detail again"
+    detailed_route {*}$arguments
+    clock_route_extract $spef
+    clock_route_mark
 }

@@ -40,33 +40,42 @@ estimate_parasitics -global_routing
 clock_branch_spread "clock nets routed globally"
 sram_clock_report
 
-# Hang the SRAM clock gates on the tree, balance the clk_pix gated branches and leaves, hang the
-# SRAM gates again on the balanced tree, and bring the port registers near its mean
-# Hung after the balance alone, the SRAM gates' loads took the spread from 57.1 to 90.5 ps.
+# Balance the clk_pix gated branches and leaves on the clock's global route, hang the SRAM
+# clock gates on the balanced tree and bring the port registers near its mean
 # Every change is routed before its arrival is measured. With the clock nets alone this takes
 # seconds a change, where the same choices among every routed net took about 43 minutes.
-# With the clock nets alone on the global route of the clock tree of 2c198fb, the balance took the
-# register spread from 157.9 to 57.1 ps, and to 54.0 ps once the clock was routed in detail and
-# extracted (runs/clock_routing.rst).
 set update {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; estimate_parasitics -global_routing}}
-sram_clock_attach 50.0 500.0 1 $update
 clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 6 $update
 sram_clock_attach 50.0 500.0 1 $update
 port_clock_attach clk_pix 40.0 30.0 200 $update
 clock_branch_spread "clock nets balanced on their global route"
-global_route -start_incremental
-clock_route_prune
-global_route -end_incremental -allow_congestion
 
-# Route the clock nets in detail, extract them and hold them fixed
-set arguments {-verbose 1}
+# Route the clock nets in detail and extract them
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_1_grt_clock_drc.rpt -verbose 1]
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_1_grt_clock_drc.rpt {*}$arguments
+detailed_route {*}$arguments
 clock_route_extract $::clock_route_spef
 clock_branch_spread "clock nets routed in detail"
+sram_clock_report
+
+# Hang the SRAM gates and balance again on the extraction, then route the changes in detail
+# The global route's estimate puts the leaves' delay too high: on the clock tree of 2c198fb the
+# registers came 30 to 70 ps earlier once extracted, the SRAMs less, and SRAM leads chosen on the
+# estimate fell to 22 to 70 ps. Each change here is measured with the changed nets estimated and
+# every other clock net extracted.
+clock_route_mark
+set update {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; clock_route_estimate_changed}}
+sram_clock_attach 50.0 500.0 1 $update
+clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 3 $update
+global_route -start_incremental
+clock_route_prune
+global_route -end_incremental -allow_congestion
+clock_route_estimate_changed
+clock_route_redetail $arguments $::clock_route_spef
+clock_branch_spread "changed clock nets routed in detail again"
 sram_clock_report
 clock_route_release $held
 
@@ -79,6 +88,6 @@ proc ::pin_access {args} {
     ::clock_route_pin_access {*}$args
     rename ::pin_access {}
     rename ::clock_route_pin_access ::pin_access
-    set ::clock_route_frozen [clock_route_freeze]
+    set ::clock_route_frozen [clock_route_freeze 0]
     set ::clock_route_locked [clock_route_lock]
 }
