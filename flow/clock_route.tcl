@@ -50,9 +50,8 @@ proc clock_route_parasitics {spef} {
 # Hold every routed clock net's wire as special wires, and return the nets with their wires
 # Each segment becomes a rectangle and each via a via of the same kind at the same place. The
 # routed wire is detached and kept, to be put back by clock_route_thaw in the same session.
-# With pin_vias 0 the vias down to M1 are left out. The global router does not see them, and the
-# placement check read their M1 shapes on the clock pins as blocked cells (DPL-0010 for 7,402
-# cells, then DPL-0033), so the global route stage leaves them out; the detailed route keeps them.
+# With pin_vias 0 the vias down to M1 are left out, as the global router does not see them; the
+# detailed route keeps them.
 proc clock_route_freeze {{pin_vias 1}} {
     set frozen {}
     set shapes 0
@@ -101,6 +100,34 @@ proc clock_route_thaw {frozen} {
         odb::dbWire_attach $wire $net
     }
     puts "Clock route: [expr {[llength $frozen] / 2}] clock nets routed again as ordinary wires"
+}
+
+# Run a placement command with the held clock wires put back as routed wires, and hold them again
+# The placement check reads held clock wires on M3 as blocking the cells under them: on the clock
+# of 2c198fb it failed 7,414 cells (DPL-0010, then DPL-0033), and with only the held M3 shapes it
+# failed the same 7,414, with every other layer held and M3 left out it failed none. The flow's
+# placement check and legalisation read routed wires of any net as no blockage, and they read the
+# clock's routed wires the same way here. The clock's cells are locked meanwhile (clock_route_lock).
+proc clock_route_unheld {command args} {
+    clock_route_thaw $::clock_route_frozen
+    set code [catch {uplevel 1 [list $command {*}$args]} result options]
+    set ::clock_route_frozen [clock_route_freeze 0]
+    return -options $options $result
+}
+
+# Make the placement check and legalisation run with the clock wires unheld, until unwrapped
+proc clock_route_wrap_placement {} {
+    foreach command {check_placement detailed_placement} {
+        rename ::$command ::clock_route_held_$command
+        proc ::$command {args} "clock_route_unheld ::clock_route_held_$command {*}\$args"
+    }
+}
+
+proc clock_route_unwrap_placement {} {
+    foreach command {check_placement detailed_placement} {
+        rename ::$command {}
+        rename ::clock_route_held_$command ::$command
+    }
 }
 
 # Lock every cell on a clock net, and set the clock sinks dont_touch, and return the locked cells

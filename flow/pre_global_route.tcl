@@ -61,15 +61,17 @@ clock_route_extract $::clock_route_spef
 clock_branch_spread "clock nets routed in detail"
 sram_clock_report
 
-# Hang the SRAM gates and balance again on the extraction, then route the changes in detail
+# Balance again on the extraction and hang the SRAM gates again, then route the changes in detail
+# The SRAM gates come last, since a balance after them moved the registers that they lead and left
+# leads of -14.0 to 62.8 ps.
 # The global route's estimate puts the leaves' delay too high: on the clock tree of 2c198fb the
 # registers came 30 to 70 ps earlier once extracted, the SRAMs less, and SRAM leads chosen on the
 # estimate fell to 22 to 70 ps. Each change here is measured with the changed nets estimated and
 # every other clock net extracted.
 clock_route_mark
 set update {{global_route -start_incremental} {global_route -end_incremental -allow_congestion; clock_route_estimate_changed}}
-sram_clock_attach 50.0 500.0 1 $update
 clock_branch_balance 12.0 80.0 160.0 BUFx4_ASAP7_75t_L 3 $update
+sram_clock_attach 50.0 500.0 1 $update
 global_route -start_incremental
 clock_route_prune
 global_route -end_incremental -allow_congestion
@@ -78,6 +80,7 @@ clock_route_redetail $arguments $::clock_route_spef
 clock_branch_spread "changed clock nets routed in detail again"
 sram_clock_report
 clock_route_release $held
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb
 
 # Hold the clock wires fixed once the flow's pin access has run, before it routes the signals
 # Pin access must see the clock nets as ordinary routed nets: with their wires held as special
@@ -90,4 +93,5 @@ proc ::pin_access {args} {
     rename ::clock_route_pin_access ::pin_access
     set ::clock_route_frozen [clock_route_freeze 0]
     set ::clock_route_locked [clock_route_lock]
+    clock_route_wrap_placement
 }
