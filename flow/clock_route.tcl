@@ -130,10 +130,13 @@ proc clock_route_unwrap_placement {} {
     }
 }
 
-# Lock every cell on a clock net, and set the clock sinks dont_touch, and return the locked cells
-# A cell that moved or changed size would leave its held clock wire ending off its pin.
+# Lock every cell on a clock net, set the clock tree's own cells dont_touch, and return the locked cells
+# A cell that moved or changed size would leave its held clock wire ending off its pin. The clock
+# sinks stay free of dont_touch, because repair_design stops when it cannot buffer a dont_touch
+# load (RSZ-3006 on a register's D pin), so their masters are noted and compared after repair.
 proc clock_route_lock {} {
     set locked {}
+    set ::clock_route_sink_masters [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
@@ -141,12 +144,41 @@ proc clock_route_lock {} {
             if {[$inst getPlacementStatus] ne "PLACED" || [info exists seen([$inst getName])]} continue
             set seen([$inst getName]) 1
             $inst setPlacementStatus LOCKED
-            $inst setDoNotTouch 1
+            set tree 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} { set tree 1 }
+            }
+            if {$tree} {
+                $inst setDoNotTouch 1
+            } else {
+                dict set ::clock_route_sink_masters [$inst getName] [[$inst getMaster] getName]
+            }
             lappend locked $inst
         }
     }
-    puts "Clock route: [llength $locked] cells on clock nets locked"
+    puts "Clock route: [llength $locked] cells on clock nets locked, [dict size $::clock_route_sink_masters] of them sinks"
     return $locked
+}
+
+# List the clock sinks whose master repair changed, and return their clock nets
+proc clock_route_resized_sinks {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set count 0
+    dict for {name master} $::clock_route_sink_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set now [[$inst getMaster] getName]
+        if {$now eq $master} continue
+        incr count
+        puts "Clock route: sink $name changed from $master to $now"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend nets $net }
+        }
+    }
+    puts "Clock route: $count clock sinks changed master"
+    return [lsort -unique $nets]
 }
 
 # Free the cells that clock_route_lock locked
