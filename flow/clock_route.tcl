@@ -130,13 +130,13 @@ proc clock_route_unwrap_placement {} {
     }
 }
 
-# Lock every cell on a clock net, set the clock tree's own cells dont_touch, and return the locked cells
-# A cell that moved or changed size would leave its held clock wire ending off its pin. The clock
-# sinks stay free of dont_touch, because repair_design stops when it cannot buffer a dont_touch
-# load (RSZ-3006 on a register's D pin), so their masters are noted and compared after repair.
+# Lock every cell on a clock net, note its master, and return the locked cells
+# A cell that moved or changed size would leave its held clock wire ending off its pin. None is set
+# dont_touch, because repair_design stops when it cannot buffer a dont_touch cell's input (RSZ-3006
+# on a register's D pin, and on a clock gate's SE pin), so the masters are compared after repair.
 proc clock_route_lock {} {
     set locked {}
-    set ::clock_route_sink_masters [dict create]
+    set ::clock_route_masters [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
@@ -144,49 +144,38 @@ proc clock_route_lock {} {
             if {[$inst getPlacementStatus] ne "PLACED" || [info exists seen([$inst getName])]} continue
             set seen([$inst getName]) 1
             $inst setPlacementStatus LOCKED
-            set tree 0
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} { set tree 1 }
-            }
-            if {$tree} {
-                $inst setDoNotTouch 1
-            } else {
-                dict set ::clock_route_sink_masters [$inst getName] [[$inst getMaster] getName]
-            }
+            dict set ::clock_route_masters [$inst getName] [[$inst getMaster] getName]
             lappend locked $inst
         }
     }
-    puts "Clock route: [llength $locked] cells on clock nets locked, [dict size $::clock_route_sink_masters] of them sinks"
+    puts "Clock route: [llength $locked] cells on clock nets locked"
     return $locked
 }
 
-# List the clock sinks whose master repair changed, and return their clock nets
-proc clock_route_resized_sinks {} {
+# List the locked cells whose master repair changed, and return their clock nets
+proc clock_route_resized {} {
     set block [ord::get_db_block]
     set nets {}
     set count 0
-    dict for {name master} $::clock_route_sink_masters {
+    dict for {name master} $::clock_route_masters {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         set now [[$inst getMaster] getName]
         if {$now eq $master} continue
         incr count
-        puts "Clock route: sink $name changed from $master to $now"
+        puts "Clock route: $name changed from $master to $now"
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend nets $net }
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend nets $net }
         }
     }
-    puts "Clock route: $count clock sinks changed master"
+    puts "Clock route: $count cells on clock nets changed master"
     return [lsort -unique $nets]
 }
 
 # Free the cells that clock_route_lock locked
 proc clock_route_unlock {locked} {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 0
-    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
 # Remove the clock buffers that drive nothing, as the balance can leave them

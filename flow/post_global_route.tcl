@@ -82,6 +82,6 @@ timing_summary 5_1_grt
 
 # Put the clock wires back as routed wires for the database of this stage
 clock_route_unwrap_placement
-clock_route_resized_sinks
+clock_route_resized
 clock_route_unlock $::clock_route_locked
 clock_route_thaw $::clock_route_frozen
