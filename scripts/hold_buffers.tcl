@@ -3,7 +3,8 @@
 # Runs under the flow's environment (make hold-buffers). Each database of the run is opened in a
 # database of its own, so that one session reads them all.
 set results $::env(RESULTS_DIR)
-set stages {3_place 4_cts 5_1_grt 5_2_route_pre_eco 5_2_route_eco1 5_2_route_eco2 5_2_route_eco3 6_final}
+# The last ECO round writes 5_2_route, and a round that was passed over writes no database.
+set stages {3_place 4_cts 5_1_grt 5_2_route_pre_eco 5_2_route_eco1 5_2_route_eco2 5_2_route 6_final}
 set report $::env(SCL_HOLD_REPORT)
 set lines {}
 set read 0
@@ -12,8 +13,8 @@ set read 0
 foreach stage $stages {
     set path $results/$stage.odb
     if {![file exists $path]} {
-        if {$stage in {5_2_route_eco2 5_2_route_eco3}} {
-            lappend lines [format "%-20s  not run" $stage]
+        if {$stage eq "5_2_route_eco2"} {
+            lappend lines [format "%-20s  no database" $stage]
             continue
         }
         utl::error FLW 981 "Hold buffers: $path is missing."
