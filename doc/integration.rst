@@ -9,8 +9,8 @@ needs to place, supply, clock and time it. The ports and their behaviour are giv
 document *Discovery-SCL interface*, and the function, floorplan and clock plan in the
 document *Discovery-SCL specification*.
 
-Unless a section names another database, every figure here comes from the database of record
-named in the README's status table, and the hand-off views come from ``make views`` on that
+Unless a section names another database, every figure here comes from the database of release
+1.0 (record *Release 1.0 run*), and the hand-off views come from ``make views`` on that
 database.
 
 Views
@@ -44,8 +44,17 @@ Each timing model is written in an OpenROAD session that has only its own corner
 because with both corners loaded a fast model can take the slow corner's clock-to-output
 delays, which would hide hold misses at the top. The models are written from constraints without
 ``set_driving_cell``, because the driving cell of the clock ports would otherwise be counted
-into every arc. The slow model gives ``quad_valid`` 438.0 ps of clock to output at 1.44 fF,
-and the fast model 254.0 ps.
+into every arc.
+
+``make views-readback`` reads each view back once and fails on any mismatch. On the release
+database the abstract and both models agree on all 1,307 pins and their directions, a top that
+instantiates the block links every pin, and the hand-off netlist with its SPEF and the func
+constraints repeats sign-off's worst setup (+15.5 ps, slow) and hold (+1.7 ps, fast). Note
+that the models give ``VDD`` and ``VSS`` as plain inputs, without ``pg_pin`` groups, so connect
+the supplies from the abstract. With no external delay and the clock propagated through the
+model, the inputs need hold after the ``clk_pix`` edge at the pin (250.5 ps at ``pix_valid``,
+slow), since the block's tree is inside the model. Budget the top's paths into the block from
+the arrivals in the next section.
 
 Outline and pins
 ================
@@ -101,9 +110,9 @@ the top's grid joins the block on M9 directly, with its own M9 straps over the b
 bumps placed on them.
 
 The block's static drop, with 2.5 mW taken for each SRAM and every M9 strap fed along its
-length, is 1.66% on VDD and 1.12% on VSS. The specification allows 2% a rail in all, and the
-drops of the levels add, so the top's grid and bumps have 0.34% of VDD and 0.88% of VSS left
-over the block. Power on the workload is 59.38 mW at the typical corner, with the SRAMs'
+length, is 1.67% on VDD and 1.00% on VSS. The specification allows 2% a rail in all, and the
+drops of the levels add, so the top's grid and bumps have 0.33% of VDD and 1.00% of VSS left
+over the block. Power on the workload is 59.35 mW at the typical corner, with the SRAMs'
 part an estimate.
 
 Clocks
@@ -129,32 +138,35 @@ registers on each port lie within 5% of the period of that mean at every corner.
      - Fast, max
    * - ``clk_pix``
      - 7,050
-     - 283.4
-     - 352.0
-     - 492.8
-     - 171.0
-     - 212.9
-     - 316.8
+     - 282.1
+     - 352.8
+     - 483.6
+     - 170.1
+     - 213.5
+     - 312.6
    * - ``clk_mem``
      - 1,088
-     - 285.9
-     - 295.1
-     - 303.4
-     - 181.0
-     - 188.9
-     - 195.8
+     - 291.4
+     - 297.2
+     - 302.2
+     - 181.9
+     - 188.8
+     - 194.5
    * - ``clk_ahb``
      - 119
-     - 222.4
-     - 250.1
-     - 295.3
-     - 128.6
-     - 157.3
-     - 191.1
+     - 221.5
+     - 250.4
+     - 294.7
+     - 128.0
+     - 157.6
+     - 190.8
 
-The SRAM clock pins come before their registers (41.9 to 95.5 ps at the slow corner), and
-the two bus columns of ``clk_mem`` arrive within 7.2 ps of each other at the slow corner and
-4.2 ps at the fast one. Every minimum input and output delay of the block's constraints is 0
+The SRAM clock pins come before their registers (41.4 to 89.8 ps at the slow corner), and
+the two bus columns of ``clk_mem`` arrive within 0.6 ps of each other at the slow corner and
+2.0 ps at the fast one. The ``clk_pix`` registers spread over 201.6 ps at the slow corner, against
+the project's aim of 60 ps (see the release notes). The port registers of every clock lie inside
+5% of the period from their mean at every corner, with ``clk_pix`` at 46.1 ps against 46.3 ps at
+the fast corner. Every minimum input and output delay of the block's constraints is 0
 at the mean arrival. The timing models give each input's setup and hold and each output's
 delay against the clock at the block's pin, with the tree inside the block included, so at the
 top you time the block's ports from its clock pins like those of any other cell.
@@ -238,9 +250,49 @@ M1 and the vias keep the platform's values. M2 to M9 take their resistance per m
 kit's extraction rules at the minimum width. M2 to M7 take their capacitance per micron from
 ``flow/layer_rc.tsv``, which holds OpenRCX's figures on this block's routed layout, coupling
 included. Clock wires are estimated on M5, where the tree is routed. ``make flow-correlation``
-compares the flow's figures of each layer with OpenRCX on the final layout. On the database of
-record R is equal on every layer and C lies within 2.5% at both corners, against the
-specification's 5%.
+compares the flow's figures of each layer with OpenRCX on the final layout. The release
+database gives the following at both corners, against the specification's 5%:
+
+.. list-table:: Layer RC of the flow against OpenRCX on the release database
+   :header-rows: 1
+
+   * - Layer
+     - R, ohm/um (flow and OpenRCX)
+     - C flow, fF/um
+     - C OpenRCX, fF/um
+     - Difference
+   * - M2
+     - 29.71
+     - 0.1683
+     - 0.1670
+     - +0.7%
+   * - M3
+     - 31.29
+     - 0.1609
+     - 0.1608
+     - +0.0%
+   * - M4
+     - 18.04
+     - 0.1880
+     - 0.1886
+     - -0.3%
+   * - M5
+     - 18.99
+     - 0.1658
+     - 0.1695
+     - -2.1%
+   * - M6
+     - 11.88
+     - 0.1814
+     - 0.1865
+     - -2.7%
+   * - M7
+     - 12.51
+     - 0.1735
+     - 0.1782
+     - -2.6%
+
+OpenRCX's C includes coupling at full value, 43% of the total on M2 and 52 to 66% above.
 
 Stage margins
 -------------
@@ -254,11 +306,59 @@ the extracted slack by over 20 ps. With ``STAGE_MARGINS_WRITE`` set, the same ta
 the margins that the tables need, rounded up to 5 ps, to ``flow/stage_margins.tsv``, from
 which the set-up takes them.
 
-The set-up holds the margins that the database of record (*Run of the ECO routed from its
-guides (2c198fb)*) needs under this reading. They are fixed before the next run, which must
-confirm them, since a margin derived from the run that checks it cannot fail. The table gives
-them beside the margins written under the earlier reading, which took the 200 worst endpoints
-of each clock and corner, with the endpoint that sets each margin, all at the slow corner.
+The set-up holds the margins that the run of 2c198fb (*Run of the ECO routed from its guides
+(2c198fb)*) needs under this reading. They were fixed before the release run and are confirmed
+by it, since a margin derived from the run that checks it cannot fail. The first table gives
+them, as the next blocks adopt them, in ps and as a share of the ``clk_pix`` period of 925.9 ps,
+with what the release run alone would have needed:
+
+.. list-table:: Stage margins to adopt
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Share of the period
+     - Set by the run of 2c198fb
+     - Needed on the release run, and the endpoint that sets it
+   * - floorplan
+     - 0
+     - 0%
+     - no table
+     - no table
+   * - place
+     - 445
+     - 48%
+     - 444.9
+     - 374.1, ``u_window.u_line_write_gate.u_icg/ENA`` (clock gate enable)
+   * - cts
+     - 310
+     - 33%
+     - 305.8
+     - 214.4, ``u_window.skid_main[7]/D`` (pixel input)
+   * - grt
+     - 150
+     - 16%
+     - 147.9
+     - 71.4, ``u_window.band[2].data_b[34]/D``
+   * - route
+     - 0
+     - 0%
+     - no table
+     - no table
+
+Each margin is made of three parts. Placement times ideal clocks, so the propagated tree's
+skew and its OCV count against it in full, and the ``clk_pix`` spread of about 200 ps is most of
+the placement and clock tree margins. The wire estimate before extraction is the second part,
+small on this block since the flow's layer RC is within 3% of OpenRCX. Repair after the stage
+is the third: the hold buffers that the clock tree and global route stages add to the pixel
+inputs for the fast corner cost setup at the slow one. Every margin held lies above the aim of 10%
+of the period (92.6 ps). Only the global route stage would come under it on the release run
+alone (71.4 ps). The flow change that would shrink
+the first part, a clock spread near 60 ps, is not in the flow (release notes).
+
+The next table gives the margins of 2c198fb beside those written under the earlier reading,
+which took the 200 worst endpoints of each clock and corner, with the endpoint that sets each
+margin, all at the slow corner.
 
 .. list-table:: Stage margins, ps
    :header-rows: 1

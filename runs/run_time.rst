@@ -53,9 +53,36 @@ What is left to cut, largest first:
 At 14 threads the aim of 5 hours asks for about 1 h 50 min of these.
 
 A clean clone of d347a94, run with ``make signoff NUM_CORES=14`` and an empty build folder,
-gave these stage times from its logs: synthesis to detailed placement about 8 min, clock tree
-12 min 8 s, global route 1 h 9 min 52 s, detailed route 1 h 7 min 14 s. Its global route stage
-started from the same figures as the clean run of 6ada1ba. The first ECO round's detailed route
-was then killed by the kernel for want of memory (25.5 GB resident at 14 threads) while clock
-probes shared the machine, so this run gave no ECO or sign-off figure. A detailed route at 14
-threads needs the machine's memory to itself.
+became the release 1.0 run (*Release 1.0 run*). It stopped once, when the kernel killed the
+first ECO round's detailed route for want of memory (25.5 GB resident at 14 threads) while
+trial runs shared the machine, and went on with the same command at d073925. Its stages:
+
+.. list-table:: Stage times of the release run
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis to detailed placement
+     - 7 min 42 s
+   * - clock tree
+     - 12 min 8 s
+   * - global route
+     - 1 h 9 min 52 s
+   * - detailed route
+     - 1 h 7 min 14 s
+   * - three ECO rounds
+     - 4 h 18 min (their detailed routes 1 h 19 min, 1 h 21 min and 1 h 5 min)
+   * - fill, GDS, sign-off and the project checks
+     - about 31 min
+   * - total
+     - about 7 h 25 min
+
+The clock tree and global route stages took about half as long as in the runs behind the table
+above. Their logs give no cause, and the load on the machine during those runs was not
+recorded. The ECO is now most of the run. It
+took three rounds where the run of 2c198fb took two, because the second round split 68 long
+wires and so left work for a third, and the first two rounds' routes took about 15 min longer
+each while a 6-thread trial ran beside them. A detailed route at 14 threads needs the machine's
+memory to itself. Cutting the run to 5 hours needs an ECO round that routes only what it
+changed, which the route of the changed nets alone did not give (*ECO detailed route of the
+changed nets*).

@@ -430,3 +430,23 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - clk_pix spread 184.1 slow, 109.8 fast (170.3 and 131.7 without the rule), 3,524 hold cells (4,328); taken out again
      - *Clock routing: layers, a wide rule, balance*
+   * - Held clock, whole global route stage (three trials)
+     - 6788177, 8d577eb, 743b2d7
+     - global route, stopped before its end
+     - +112.3 (before repair)
+     - 0
+     - -47.9 (fast -29.2), before repair
+     - 0
+     - not routed
+     - clk_pix spread 63.5 slow, 46.9 fast; stopped at the placement check, repair, then legalisation
+     - *Clock routing: layers, a wide rule, balance*
+   * - Release 1.0 run, ``make signoff NUM_CORES=14`` from a clean clone, resumed once
+     - d347a94, resumed at d073925 (same flow files)
+     - sign-off
+     - +15.5
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 markers
+     - 43,775 instances, clk_pix spread 201.6 slow, 4,942 hold buffers; three ECO rounds
+     - *Release 1.0 run*

@@ -9,80 +9,64 @@ twelve `fakeram_256x128` SRAMs, three asynchronous clocks (`clk_pix` 925.9 ps, `
 1 ns, `clk_ahb` 2.5 ns) and the display DMA's 544-bit frame-buffer bus, which crosses it from
 west to east through two register stages.
 
-![Floorplan of the database of record: SRAM row, bus stage columns and units](runs/floorplan.png)
+![Floorplan of the release 1.0 database: SRAM row, bus stage columns and units](runs/floorplan.png)
 
-The picture is drawn by `make floorplan-picture` from the final database of record. A routing view
-of M4 to M7 is in `runs/layout.png`.
+The picture is drawn by `make floorplan-picture` from the final database of release 1.0. A routing
+view of M4 to M7 from an earlier database is in `runs/layout.png`.
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
-design review in `doc/design_review.rst`, and what the top needs to place, supply, clock and time
-the block, with the technology set-up and its stage margins, in `doc/integration.rst`.
+design review in `doc/design_review.rst`, what the top needs to place, supply, clock and time
+the block in `doc/integration.rst`, and what release 1.0 holds and leaves open in
+`doc/release.rst`.
 
 ## Status
 
-`signoff` gives SIGNOFF PASS (27 checks) on the database of the flow at 2c198fb, but the block
-is not signed off. One of the project's own checks fails on it, the clock report, listed in
-`signoff/pending`. The placed instance check passes against the corrected size plan of the
-specification (43,486 against 43,500 within 10%). The requirements' estimate of about 50,000 is
-not reached with the largest curvature parameter, and the plan's section Size derives the
-corrected figure.
+Release 1.0 is built by this checkout's flow. Its database comes from `make signoff
+NUM_CORES=14` in a clean clone of d347a94 with an empty build folder, which stopped once for want
+of memory in the first ECO round and went on at d073925. Both commits have the same RTL,
+constraints and flow files as this one (`runs/release_run.rst`).
 
-The flow at the head of the main line differs from 2c198fb in the routed ECO alone, which now
-takes out hold buffers that its paths no longer need before it repairs (`runs/hold_trim.rst`,
-judged on the database of record without a route), and it has not been run to sign-off. A rule
-of twice the width and spacing for the clock nets, hold repaired once at global route, and the
-attempts to balance the gated branches on routed clock wires were each tried at global route and
-left out (`runs/clock_routing.rst`). The table below is from the database of record.
+`signoff` gives SIGNOFF PASS with 27 checks on it. `signoff run signoff/discovery_scl.toml --release` passes on it too (29 checks, with the lock, the goal on the die area and the recorded figures). Every project check passes except
+the clock report: the `clk_pix` registers spread over 201.6 ps against the project's 60 ps, and 5
+of the 12 SRAM clock leads lie in their 40 to 60 ps window. That item stands in `signoff/pending`
+with its cause and the attempts made. A clock routed first and held fixed while the signals are
+routed around it kept the spread near 60 ps on extracted wires, but no trial of it has finished
+the global route stage, so it is not in the flow (`runs/clock_routing.rst`). The run took about
+7 h 25 min on 14 threads without its stop, against an aim of 5 hours.
 
-The run took the stages up to the detailed route from the clean run of 6ada1ba, whose scripts
-up to that point are the same at 2c198fb, and ran `make signoff NUM_CORES=14` from there in a
-folder of its own. Each ECO round routed the whole block from its guides in one attempt (54 and
-59 min), and the third round was passed over. The stage margins were then set from the run's own
-tables, and the same command, which kept every stage, ran sign-off again with them. A run from a
-clean checkout would take about 6 h 49 min on 14 threads, from the two runs' parts
-(`runs/guide_reroute_run.rst`, `runs/run_time.rst`). Figures are from that run, recorded in
-`runs/guide_reroute_run.rst` and `runs/signoff.csv`, unless the run column names another
-record. `runs/worst_paths.txt` gives the worst paths by the project's own timing script on the
-same database, with the critical path classes of the specification beside the port paths. The
-RTL is frozen at commit 549e25b with the outline below.
+The table gives the targets against this run. Figures are from `runs/release_run.rst` and
+`runs/signoff.csv` unless the run column names another record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +2.8 ps, TNS 0 (func SS) | runs/signoff.csv, runs/guide_reroute_run.rst |
-| memory clock | 1,000 ps | clk_mem setup +161.6 ps (func SS) | runs/guide_reroute_run.rst |
-| fabric clock | 2,500 ps | clk_ahb setup +714.8 ps (func SS) | runs/guide_reroute_run.rst |
-| hold | 8 ps uncertainty, every mode and corner | +2.3 ps (FF, both modes) | runs/signoff.csv, runs/guide_reroute_run.rst |
-| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations after each ECO round, 0 DRC markers (92 of 459 windows) | runs/guide_reroute_run.rst |
-| IR drop | at most 2% a rail | VDD 1.66%, VSS 1.12% | runs/guide_reroute_run.rst |
-| power | reported | 59.38 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
-| clock slew | 60 ps at clock pins (sign-off) | 31.4 ps worst of 8,257 clock pins (TT) | runs/guide_reroute_run.rst |
-| port skew | 5% of the period from the mean (sign-off) | clk_pix 40.8 ps worst against 46.3 ps (FF), clk_mem and clk_ahb within their limits | runs/guide_reroute_run.rst |
-| SRAM clock lead | 40 to 60 ps | 41.9 to 95.5 ps, 6 of 12 within | runs/guide_reroute_run.rst |
-| clk_mem columns | balanced within 10 ps | 7.2 ps (slow), 4.2 ps (fast) | runs/guide_reroute_run.rst |
-| clk_pix register spread | 60 ps (project clock report) | 209.4 ps (slow), 145.8 ps (fast) | runs/guide_reroute_run.rst, runs/clock_targets.rst |
-| throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/function.rst |
-| latency | at most 8,020 clocks | 8,019, equal on every row | runs/function.rst |
-| placed instances | requirements: about 50,000; specification (corrected plan): 43,500 within 10% | 43,486 cells without fill, decap and taps, and 12 SRAMs | runs/guide_reroute_run.rst, specification section Size |
-| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/clean_run_6ada1ba.rst |
-| SLVT share | at most 28% of cells | 5.6% | runs/guide_reroute_run.rst |
-| scan | eight chains flushed on the final netlist | all eight pass | runs/guide_reroute_run.rst |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/guide_reroute_run.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/guide_reroute_run.rst |
-| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | R equal, C within 2.5% at both corners | runs/guide_reroute_run.rst |
-| stage margins | 20 ps at the 200 worst endpoints of each func corner, all clocks together | met on this run with margins of 870 (place), 310 (cts) and 150 ps (grt) set from its own tables per clock; under the all-clocks reading it needs 445, 310 and 150 ps, which the set-up now holds for the next run to confirm | runs/guide_reroute_run.rst, runs/stage_margins.rst |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +15.5 ps, TNS 0 (func SS) | runs/signoff.csv |
+| memory clock | 1,000 ps | clk_mem setup +167.5 ps (func SS) | runs/release_run.rst |
+| fabric clock | 2,500 ps | clk_ahb setup +712.1 ps (func SS) | runs/release_run.rst |
+| hold | 8 ps uncertainty, every mode and corner | +1.7 ps (FF, both modes) | runs/signoff.csv |
+| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations after each ECO round, 0 DRC markers (92 of 459 windows) | runs/release_run.rst |
+| IR drop | at most 2% a rail | VDD 1.67%, VSS 1.00% | runs/release_run.rst |
+| power | reported | 59.35 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
+| clock slew | 60 ps at clock pins (sign-off) | 34.9 ps worst of 8,257 clock pins (TT) | runs/release_run.rst |
+| port skew | 5% of the period from the mean (sign-off) | clk_pix 46.1 ps worst against 46.3 ps (FF), clk_mem and clk_ahb within their limits | runs/release_run.rst |
+| SRAM clock lead | 40 to 60 ps | 41.4 to 89.8 ps, 5 of 12 within | runs/release_run.rst |
+| clk_mem columns | balanced within 10 ps | 0.6 ps (slow), 2.0 ps (fast) | runs/release_run.rst |
+| clk_pix register spread | 60 ps (project clock report) | 201.6 ps (slow), 142.5 ps (fast) | runs/release_run.rst, runs/clock_routing.rst |
+| throughput | 1 input pixel per clock | 1.000 (`bench_input_pixels_per_cycle`) | runs/signoff.csv |
+| latency | at most 8,020 clocks | 8,019, equal on every row | runs/signoff.csv, runs/function.rst |
+| placed instances | requirements: about 50,000; specification (corrected plan): 43,500 within 10% | 43,775 cells without fill, decap and taps, and 12 SRAMs | runs/release_run.rst, specification section Size |
+| outline | 1.6:1, 52% starting utilisation, fixed at RTL freeze | die 265.680 x 166.050 um (44,116 um2), core 263.520 x 163.890 um, 1.608:1, 52.0% | runs/release_run.rst |
+| SLVT share | at most 28% of cells | 5.6% | runs/release_run.rst |
+| scan | eight chains flushed on the final netlist | all eight pass | runs/release_run.rst |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | runs/release_run.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | runs/release_run.rst |
+| flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | R equal, C within 2.7% at both corners | runs/release_run.rst |
+| stage margins | 20 ps at the 200 worst endpoints of each func corner, all clocks together | confirmed with 445 (place), 310 (cts) and 150 ps (grt), fixed before the run | runs/release_run.rst, doc/integration.rst |
+| hand-off views | written by `make views` and read back | nine views, `VIEWS READBACK PASS` | runs/release_run.rst |
 
-The clean run of 6ada1ba (`runs/clean_run_6ada1ba.rst`) and, before it, a database built in
-four parts of four commits (ae9b2e9 to 21485ba, `runs/eco_rounds.rst`) also passed sign-off.
-A balance of the clk_pix gated branches at the clock tree stage took the register spread there
-from 152.1 to 63.1 ps on the placement estimate, but at global route the spread grew from 187.0
-to 272.3 ps, and the step was taken out again (`runs/clock_targets.rst`). Balances judged on
-routed clock wires reached 71.4 ps on a route of their own and came to 104.7 to 176.7 ps when
-every net was routed again (`runs/clock_routing.rst`). A clock routed in detail first and held fixed while the signals are routed around it kept a
-spread of 54.0 ps (slow) with no overflow at global route (`make clock-fixed-probe`,
-`runs/clock_routing.rst`), but is not yet in the flow: in a trial of the whole global route stage
-the placement check failed on the held shapes. The DRT-1231 stops of a routed ECO that
-keeps the untouched wires are explained in `runs/eco_detail_route.rst`; a route of the changed
-nets alone ran clean but saved no router time, so the ECO still routes the whole block.
+Closed on this run: timing at every corner and mode, routing, DRC, IR drop, clock slew, port
+skew, the `clk_mem` column balance, size, outline, scan, the function group, flow correlation
+and the stage margins. Open: the `clk_pix` register spread and the SRAM clock leads, the run time,
+and one run in one piece. The release notes list each with its best figure.
 
 The requirements ask for direction flags in the spare bits of the source line words. The
 design stores none, which is a deviation from the requirements: a word holds six 20-bit pixels
@@ -91,11 +75,10 @@ sites, so every decision is computed afresh from luma where it is used and the s
 written zero (design review, finding D1). The testbench's image and workload runs against the
 reference model, which stores no direction either, cover this.
 
-The stage margins are large. The placement margin is set by a clk_ahb scan input, whose hold
-buffers come after placement, and the clk_pix part of every margin by the pixel inputs of the
-skid registers, whose hold buffers for the fast corner cost setup at the slow one. On this run
-a stage's slack less its margin bounds the final slack at the worst endpoints, but lies far
-below it at most others (`doc/integration.rst`, `runs/stage_margins.rst`).
+Earlier databases also passed sign-off: the run of 2c198fb (`runs/guide_reroute_run.rst`), the
+clean run of 6ada1ba (`runs/clean_run_6ada1ba.rst`) and a database built in four parts
+(`runs/eco_rounds.rst`). The attempts on the clock tree are in `runs/clock_targets.rst` and
+`runs/clock_routing.rst`, and the run time in `runs/run_time.rst`.
 
 ## Building and testing
 
