@@ -2,9 +2,10 @@
 Discovery-SCL release 1.0 notes
 =================================
 
-Release 1.0 of ``discovery_scl`` is the flat ASAP7 block of the README, built by the flow of
-this checkout. Its database of record is the run described in the record *Release 1.0 run*, made with ``make signoff NUM_CORES=14`` in a clean clone with an
-empty build folder.
+Release 1.0 of ``discovery_scl`` is commit d85b716, the flat ASAP7 block of the README. Its
+database of record is the run described in the record *Release 1.0 run*, made with ``make
+signoff NUM_CORES=14`` in a clean clone with an empty build folder. The run's commits, d347a94
+and d073925, have the same RTL, constraints and flow files as d85b716.
 
 What is signed off
 ==================
@@ -12,7 +13,9 @@ What is signed off
 ``signoff`` gives SIGNOFF PASS with 27 checks on the release database: timing at the slow,
 typical and fast corners in both modes (``clk_pix`` setup +15.5 ps, hold +1.7 ps), routing with
 no violation, DRC, IR drop (VDD 1.67%, VSS 1.00%), clock slew, port skew, LVS as far as the kit
-allows, equivalence, gate-level simulation, the testbench, coverage and mutants. ``signoff run signoff/discovery_scl.toml --release`` passes on it too, with 29 checks, the lock, the goal on the die area and the recorded figures among them.
+allows, equivalence, gate-level simulation, the testbench, coverage and mutants.
+``signoff run signoff/discovery_scl.toml --release`` passes on it too, with 29 checks, the
+lock, the goal on the die area and the recorded figures among them.
 
 The project's own checks pass on the same database, except the clock report: outline and
 utilisation, 43,775 placed instances against the corrected plan of 43,500, SLVT share, the scan

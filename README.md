@@ -21,12 +21,14 @@ the block in `doc/integration.rst`, and what release 1.0 holds and leaves open i
 
 ## Status
 
-Release 1.0 is built by this checkout's flow. Its database comes from `make signoff
+Release 1.0 is commit d85b716 (`doc/release.rst`). Its database comes from `make signoff
 NUM_CORES=14` in a clean clone of d347a94 with an empty build folder, which stopped once for want
 of memory in the first ECO round and went on at d073925. Both commits have the same RTL,
-constraints and flow files as this one (`runs/release_run.rst`).
+constraints and flow files as d85b716 and the commits after it (`runs/release_run.rst`).
 
-`signoff` gives SIGNOFF PASS with 27 checks on it. `signoff run signoff/discovery_scl.toml --release` passes on it too (29 checks, with the lock, the goal on the die area and the recorded figures). Every project check passes except
+`signoff` gives SIGNOFF PASS with 27 checks on it, and `signoff run signoff/discovery_scl.toml
+--release` passes on it too (29 checks, with the lock, the goal on the die area and the recorded
+figures). Every project check passes except
 the clock report: the `clk_pix` registers spread over 201.6 ps against the project's 60 ps, and 5
 of the 12 SRAM clock leads lie in their 40 to 60 ps window. That item stands in `signoff/pending`
 with its cause and the attempts made. A clock routed first and held fixed while the signals are
