@@ -114,8 +114,11 @@ foreach vt $vts {
 # M1 and the vias follow the platform's values. M2 to M9 take their resistance per micron from
 # the kit's extraction rules, at the minimum width. M2 to M7 take their capacitance per micron
 # from flow/layer_rc.tsv, which holds OpenRCX's figures on this block's routed layout, coupling
-# included, because the platform's values were up to 15% off them. Clock wires are estimated on
-# M5, where the tree is routed, not at the platform's 51 ohm/um average.
+# included, because the platform's values were up to 15% off them. Clock wires take M5's RC in
+# place of the platform's 51 ohm/um average. That fits the trunks and the nets to the clock gates,
+# which route on M4 to M7. The register leaves route mostly on M2 and M3, whose resistance M5's
+# understates by 36 to 39%, and through many vias that the estimate leaves out, so the register
+# clock arrivals come out about 90 ps early before routing.
 set layer_rc {}
 foreach line [split [read_text $platform/setRC.tcl] \n] {
     if {[regexp {^\s*set_layer_rc -layer M1\s} $line] || [regexp {^\s*(set_layer_rc -via|set_wire_rc -signal)\s} $line]} {
