@@ -337,24 +337,24 @@ D(1/2, c+1/2) itself, and the pass ignores the intermediate-line data of that ro
 Frames and lines
 ================
 
-The window waits for a frame after the pixel reset and after the last row of each
-frame. A pixel with ``pix_sof`` that is accepted while it waits starts row 0 at column
-0. At that moment the window takes the configuration that the pixel side holds: the
-line width W = 6 x WIDTH, the frame height H = HEIGHT and the ratio K = BLEND, each
-clamped as the interface document gives. These values hold for the whole frame.
-Short and long lines and a missing or early ``pix_sof`` are handled as that document
-specifies.
+The window waits for a frame after the pixel reset and from the end of each frame's
+last made row. A pixel with ``pix_sof`` that enters the window while it waits starts
+row 0 at column 0, and the window then takes the configuration that the pixel side
+holds: the line width W = 6 x WIDTH, the frame height H = HEIGHT and the ratio K =
+BLEND, each clamped as the interface document gives. These values hold for the whole
+frame. With vertical blanking under two line periods, the next frame's ``pix_sof``
+pixel can be accepted while the window still makes rows H and H+1. It then waits in
+the input skid buffer and enters the window after made row H+1. Short and long lines
+and a missing or early ``pix_sof`` are handled as the interface document specifies.
 
 Output row r is produced while input row r+2 streams, so input rows 0 and 1 produce no
 quads. After input row H-1 the window makes rows H and H+1 itself, as copies of row
-H-1, to produce output rows H-2 and H-1. A made row starts one measured line period P
-after the row before it, where P is the number of clocks between the first accepted
-pixels of rows H-2 and H-1. The window steps through made row H as if its pixel p had
-been accepted P + p clocks after pixel 0 of row H-1, and through made row H+1 as if its
-pixel p had been accepted 2P + p clocks after it. A made row never starts before the
-tail of the row before it has left the window. This pacing keeps the latency of the
-last two output rows equal to that of the others. After made row H+1 the window waits
-for the next frame.
+H-1, to produce output rows H-2 and H-1. The window measures the line period P as the
+number of clocks between the first steps of rows H-2 and H-1, the steps that take their
+pixel 0 into the window. P is counted up to 16,384 clocks. Each made row starts P
+clocks after the first step of the row before it, or later when that row's tail or an
+output stall holds it. This pacing keeps the latency of the last two output rows equal
+to that of the others. After made row H+1 the window waits for the next frame.
 
 Pipeline
 ========
@@ -478,10 +478,12 @@ terms reach column c+2, H reaches column c+3, and pass one keeps its support of 
 k-2 to k+3. At 4 and 5 the support is narrower, but the step schedule is fixed, so the
 latency is the same for every value.
 
-For a line period of P clocks the latency is 2P + 19 for every pixel, the last columns
-of a line and the last two rows of a frame included. The tail steps of a line follow
-its last pixel at one a clock, and the made rows are paced as above. This holds while
-the horizontal blanking is at least 7 clocks and ``quad_ready`` stays high.
+For a line period of P clocks, up to 16,384, the latency is 2P + 19 for every pixel,
+the last columns of a line and the last two rows of a frame included. Above 16,384 the
+made rows start 16,384 clocks apart, so the last two output rows leave earlier. The
+tail steps of a line follow its last pixel at one a clock, and the made rows are paced
+as above. This holds while the horizontal blanking is at least 7 clocks and
+``quad_ready`` stays high.
 
 Blanking
 --------
@@ -699,8 +701,8 @@ synchroniser. A third register drives the reset of the rest of the clk_pix logic
 ``pix_ready`` falls one edge ahead of it. Counting the first edge that samples
 ``rst_pix_n`` low as edge 1, ``pix_ready`` is low after edge 3 and the logic is cleared
 from edge 4. After the reset it stays low until a
-configuration has arrived. ``quad_valid`` falls at the first edge of the synchronised
-reset and stays low while the reset is active.
+configuration has arrived. ``quad_valid`` is cleared with the rest of the logic, so it
+is low after edge 4 and stays low while the reset is active.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -940,9 +942,9 @@ Regions
      - The bus pins sit on the west and east edges within the SRAM row, on M4. The
        stage-to-stage nets cross on M6 over the SRAMs, which block only M1 to M4.
    * - Datapath strip
-     - South of the SRAM row, below a halo of about 2 um, about 77 um tall (estimate).
-       The window under band 1, pass one below it, pass two below that, the formatter
-       at the south edge.
+     - South of the SRAM row, below the SRAMs' placement halo of 1 um, about 77 um tall
+       (estimate). The window under band 1, pass one below it, pass two below that, the
+       formatter at the south edge.
      - Data flows north to south, as the ports do.
    * - AHB registers
      - North-west corner of the strip
@@ -1053,7 +1055,8 @@ The 544 stage-to-stage nets cross about 245 um of SRAM row on M6, where no cell 
 placed, so they are driven from the west column. They take 544 of the 1,312 M6 tracks
 across the row (41%). At 11.9 ohm/um and 0.176 fF/um a net has about 2.9 kOhm and
 43 fF, about 63 ps of wire delay, which leaves most of the 1,000 ps period. The 544
-pins of each edge at a pitch of two M4 tracks (96 nm) take 52.2 um of the 84 um row.
+pins of each edge stand at a pitch of three M4 tracks (144 nm) and span 78.2 um of the
+84 um row, from y = 83.8 to 162.0 um.
 
 Pins
 ----
