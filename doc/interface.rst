@@ -224,6 +224,10 @@ port is held to 30% of the 10 ns period. Chains 0 to 4 run on clk_pix, 5 and 6 o
 clk_mem and 7 on clk_ahb. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every
 output carries 4 fF.
 
+The bounds that this document counts in one clock's cycles across a crossing (20 clk_ahb
+cycles for configuration and status, 100 clk_pix cycles for ``pix_ready`` after the
+resets) hold at the clock periods of this table.
+
 Pixel input
 ===========
 
@@ -264,7 +268,7 @@ asserted.
      - What the block does
      - Flag
    * - Pixels that arrive while the block waits for a frame (after the pixel reset, and
-       after each frame's last line) without ``pix_sof``
+       from the end of each frame's last made row) without ``pix_sof``
      - Takes and drops them. A whole frame sent without ``pix_sof`` is dropped in this
        way.
      - SOF_MISSING
@@ -283,7 +287,12 @@ asserted.
      - EOL_LATE
 
 A frame always produces H rows of W quads. A pixel with ``pix_sof`` starts a frame only
-while the block waits for one.
+while the block waits for one. The block makes the last two output rows of a frame after
+its last line has arrived (specification, section *Frames and lines*), and waits for the
+next frame from the end of them. With vertical blanking under two line periods, pixels
+of the next frame can be taken before then. They wait in the input skid buffer, whose
+two entries hold them while ``pix_ready`` is low, and the block handles them once it
+waits for a frame, as if they had arrived then.
 
 Quad output
 ===========
@@ -339,7 +348,7 @@ below the transfer size are ignored.
      - all four lanes
 
 Every writable field lies in lanes 0 and 1, so a write to lanes 2 and 3 alone changes
-nothing. Unmapped offsets (0x018 to 0xFFC) read 0 and ignore writes. Writes to ID and
+no field. Unmapped offsets (0x018 to 0xFFC) read 0 and ignore writes. Writes to ID and
 STATUS are ignored, bits outside a field read 0, and writes to them are ignored.
 
 A read whose address phase is the data phase of a write to the same register returns
@@ -430,7 +439,9 @@ others unchanged. This forwarding adds no wait state.
      - RO
      - 1
      - A configuration or CLEAR write has not yet reached the pixel side, or the pixel
-       side holds no configuration
+       side holds no configuration. Every write to WIDTH, HEIGHT or BLEND sets it,
+       whatever its lanes and value, and so does a write of 1 to CLEAR in lane 0. A
+       write of 0 to CTRL and writes to ID, STATUS and unmapped offsets leave it alone.
    * -
      -
      - 31:16 FRAMES
@@ -439,19 +450,21 @@ others unchanged. This forwarding adds no wait state.
      - Frames completed since the pixel reset, modulo 65536
 
 STATUS reads 0x00000010 after ``ahb_hresetn``, because the reset values are pending
-until they reach the pixel side. Its flags and FRAMES read 0 until the first status
-transfer after the reset has arrived, and then show the pixel side's values.
+until they reach the pixel side. How long its flags and FRAMES read 0 is given under
+Resets.
 
 Configuration timing
 ====================
 
 The pixel side takes WIDTH, HEIGHT and BLEND when a frame starts, never within one. A
 write reaches the pixel side through a handshake, and CONFIG_PENDING reads 1 from the
-read whose address phase is the write's data phase until the value has arrived. A write
-applies from the first frame whose ``pix_sof`` pixel is taken 20 or more clk_ahb cycles
-after the write's data phase, or after a later STATUS read has returned CONFIG_PENDING
-as 0. A frame whose
-``pix_sof`` pixel was taken before the write's data phase never uses it, provided the
+read whose address phase is the write's data phase until the value has arrived. A read
+whose address phase comes 20 or more clk_ahb cycles after the data phase of the last
+configuration or CLEAR write returns CONFIG_PENDING as 0, unless the pixel side has been
+reset since the write (see Resets). A write applies from the first frame whose
+``pix_sof`` pixel is taken 20 or more clk_ahb cycles after the write's data phase, or
+after a later STATUS read has returned CONFIG_PENDING as 0. A frame whose ``pix_sof``
+pixel was taken before the write's data phase never uses it, provided the
 vertical blanking of the specification is kept. For a frame that starts in between, the
 order is free and the frame uses the old value or the new one. Writes that you make
 within 20 cycles of each other may reach the pixel side in one transfer or in two, so
@@ -462,9 +475,18 @@ frame start. Once CONFIG_PENDING reads 0 after it, the pixel side has cleared it
 flags. An event in the cycle in which the clear arrives leaves its flag set.
 
 STATUS shows the pixel side's frame count and flags as they were at most 20 clk_ahb
-cycles before the read's address phase. FRAMES counts a frame when the block has made
-the step that yields its last quad, so a read taken 20 or more cycles after that quad
-was taken includes the frame.
+cycles before the read's address phase, except around the resets, as Resets gives.
+FRAMES counts a frame when the block has made the step that yields its last quad, so a
+read taken 20 or more cycles after that quad was taken includes the frame.
+
+You may stop clk_ahb while video runs. The pixel side keeps its configuration and the
+video runs on, but STATUS is not updated while clk_ahb is stopped. A write whose transfer
+has started reaches the pixel side while clk_ahb is stopped, and one whose transfer has not
+started reaches it after clk_ahb restarts. With the handshake idle, the transfer starts at
+the first clk_ahb edge after the write's data phase. CONFIG_PENDING clears only once clk_ahb
+runs again, so read it as 0 before you stop the clock if you must know which value the next
+frames use. After a pixel reset, ``pix_ready`` stays low until clk_ahb runs again and the
+configuration has been sent.
 
 Frame-buffer bus
 ================
@@ -493,17 +515,22 @@ Either reset can be applied alone, in any cycle.
      - ``pix_ready`` is low at every edge at which the synchronised reset is active, so
        no pixel is taken then. ``quad_valid`` falls and stays low. Quads and pixels in
        flight are dropped. The AHB slave works normally, and CONFIG_PENDING reads 1.
+       STATUS shows the flags and FRAMES of the last status word sent before the reset.
+       Before the block's first pixel reset, that word can hold any flags and FRAMES.
      - ``pix_ready`` rises once the configuration has been sent again, within 100
        clk_pix cycles after both resets have ended, with clk_ahb running. The block
        waits for ``pix_sof``, and the first quad is quad (0, 0) of that frame, with the
-       registers' values. FRAMES and the flags read 0 once the next status transfer has
-       arrived.
+       registers' values. STATUS keeps the word sent before the reset until the first
+       status transfer after it, at most 20 clk_ahb cycles after ``rst_pix_n`` rises,
+       and then the pixel side's FRAMES and flags, which the reset cleared.
    * - ``ahb_hresetn``
      - No transfer is taken at an edge at which it is low, and a write in its data
        phase is lost. The registers return to their reset values. Video runs on.
      - The first transfer whose address phase is sampled with ``ahb_hresetn`` high is
        taken. The reset values reach the pixel side as a configuration write would,
-       and apply from the next frame. The pixel side's flags and FRAMES are kept.
+       and apply from the next frame. The pixel side's flags and FRAMES are kept. In
+       STATUS they read 0 for at most 20 clk_ahb cycles, until the first status
+       transfer after the reset shows them again.
 
 Where requests meet
 ===================
