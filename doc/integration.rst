@@ -249,9 +249,9 @@ Layer RC
 M1 and the vias keep the platform's values. M2 to M9 take their resistance per micron from the
 kit's extraction rules at the minimum width. M2 to M7 take their capacitance per micron from
 ``flow/layer_rc.tsv``, which holds OpenRCX's figures on this block's routed layout, coupling
-included. Clock wires are estimated on M5, where the tree is routed. ``make flow-correlation``
-compares the flow's figures of each layer with OpenRCX on the final layout. The release
-database gives the following at both corners, against the specification's 5%:
+included. ``make flow-correlation`` compares the flow's figures of each layer with OpenRCX on
+the final layout. The release database gives the following at both corners, against the
+specification's 5%:
 
 .. list-table:: Layer RC of the flow against OpenRCX on the release database
    :header-rows: 1
@@ -293,6 +293,16 @@ database gives the following at both corners, against the specification's 5%:
      - -2.6%
 
 OpenRCX's C includes coupling at full value, 43% of the total on M2 and 52 to 66% above.
+
+Clock wires are estimated with M5's R and C. The estimate fits the clock trunks and the nets
+that drive clock gates, which the global router keeps on M4 to M7. It misses the 917 leaf
+nets that drive the registers, which route mostly on M2 and M3 through many vias (record
+*Clock routing: layers, a wide rule, balance*). For these the estimate gives 36 to 39% too
+little resistance (18.99 ohm/um against 29.71 and 31.29 in the table) and no vias, so before
+routing the register clock arrivals come out about 90 ps early, as the specification's
+section *SRAM clocks* notes. A block that adopts the set-up carries this offset in its
+placement and clock tree slack. The stage margins below are measured against the
+extraction, so they take it in.
 
 Stage margins
 -------------
