@@ -11,11 +11,17 @@ What is signed off
 ==================
 
 ``signoff`` gives SIGNOFF PASS with 27 checks on the release database: timing at the slow,
-typical and fast corners in both modes (``clk_pix`` setup +15.5 ps, hold +1.7 ps), routing with
-no violation, DRC, IR drop (VDD 1.67%, VSS 1.00%), clock slew, port skew, LVS as far as the kit
-allows, equivalence, gate-level simulation, the testbench, coverage and mutants.
-``signoff run signoff/discovery_scl.toml --release`` passes on it too, with 29 checks, the
-lock, the goal on the die area and the recorded figures among them.
+typical and fast corners in both modes (``clk_pix`` setup +15.5 ps, hold +1.7 ps, both
+estimates), routing with no violation, DRC, IR drop (VDD 1.67%, VSS 1.00%), clock slew, port
+skew, LVS as far as the kit allows, equivalence, gate-level simulation, the testbench,
+coverage and mutants. ``signoff run signoff/discovery_scl.toml --release`` passes on it too,
+with 29 checks, the lock, the goal on the die area and the recorded figures among them.
+
+The setup and hold figures are estimates, because they include the paths to and from the
+SRAMs, and the SRAM has only a typical view (0.7 V, 25 C). It is read at both corners with
+its cell delays derated 1.10 late and 0.90 early, twice the 5% OCV, and the derate does not
+act on its 50 ps setup and hold checks. The worst slow-corner hold path (+20.1 ps) is an SRAM
+read path. The SRAM power is an estimate too.
 
 The project's own checks pass on the same database, except the clock report: outline and
 utilisation, 43,775 placed instances against the corrected plan of 43,500, SLVT share, the scan

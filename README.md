@@ -41,10 +41,10 @@ The table gives the targets against this run. Figures are from `runs/release_run
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +15.5 ps, TNS 0 (func SS) | runs/signoff.csv |
+| pixel clock | 925.9 ps (1.08 GHz), SS, 5% OCV | clk_pix setup +15.5 ps, TNS 0 (func SS), an estimate (SRAM view) | runs/signoff.csv |
 | memory clock | 1,000 ps | clk_mem setup +167.5 ps (func SS) | runs/release_run.rst |
 | fabric clock | 2,500 ps | clk_ahb setup +712.1 ps (func SS) | runs/release_run.rst |
-| hold | 8 ps uncertainty, every mode and corner | +1.7 ps (FF, both modes) | runs/signoff.csv |
+| hold | 8 ps uncertainty, every mode and corner | +1.7 ps (FF, both modes), an estimate (SRAM view) | runs/signoff.csv |
 | routing | no overflow, no DRC | 0 overflow at global route, 0 router violations after each ECO round, 0 DRC markers (92 of 459 windows) | runs/release_run.rst |
 | IR drop | at most 2% a rail | VDD 1.67%, VSS 1.00% | runs/release_run.rst |
 | power | reported | 59.35 mW on the workload (SRAM power an estimate) | runs/signoff.csv |
@@ -64,6 +64,12 @@ The table gives the targets against this run. Figures are from `runs/release_run
 | flow correlation | pre-route R and C within 5% of OpenRCX, M2 to M7 | R equal, C within 2.7% at both corners | runs/release_run.rst |
 | stage margins | 20 ps at the 200 worst endpoints of each func corner, all clocks together | confirmed with 445 (place), 310 (cts) and 150 ps (grt), fixed before the run | runs/release_run.rst, doc/integration.rst |
 | hand-off views | written by `make views` and read back | nine views, `VIEWS READBACK PASS` | runs/release_run.rst |
+
+The `clk_pix` setup and the hold figures are estimates, because they include the paths to and
+from the SRAMs, whose timing rests on the SRAM's typical-only view. That view (0.7 V, 25 C) is
+read at both corners with the SRAM's cell delays derated 1.10 late and 0.90 early, twice the
+5% OCV, and the derate does not act on its 50 ps setup and hold checks. The worst slow-corner
+hold path (+20.1 ps) is an SRAM read path (`runs/worst_paths.txt`).
 
 Closed on this run: timing at every corner and mode, routing, DRC, IR drop, clock slew, port
 skew, the `clk_mem` column balance, size, outline, scan, the function group, flow correlation
