@@ -98,7 +98,11 @@ Every view is rebuilt from the checkout on a machine with the tools of the READM
    make views                    # hand-off views in build/discovery_scl/handoff
    make views-readback           # each view read back, report in build/views_readback.txt
 
-The flow's results repeat exactly at a fixed thread count, so use 14 threads to get this
-release's database. A detailed route at 14 threads takes about 26 GB, so give the run the
-machine to itself. ``build`` can be a link to a cache folder, and a stopped run goes on from
+At 14 threads the flow repeats this release's databases up to the repair of the global route
+stage. The legalisation after that repair does not repeat exactly, so from there a rebuild
+makes a database of its own, which must pass sign-off in its own right. A rebuild at 14 threads
+on another machine repeated the placement and clock tree stages and the start of the global
+route stage, and ended that stage with 4,332 hold buffers against this release's 4,326 (record
+*Release 1.0 run*, section *Rebuild on another machine*). A detailed route at 14 threads takes
+about 26 GB, so give the run the machine to itself. ``build`` can be a link to a cache folder, and a stopped run goes on from
 the stage where it stopped when ``make signoff`` is given again.

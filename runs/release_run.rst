@@ -267,6 +267,47 @@ sign-off's worst setup and hold exactly. The timing models give ``VDD`` and ``VS
 input pins without ``pg_pin`` groups, while the abstract gives them as supply pins. The GDS was
 checked for existence only.
 
+Rebuild on another machine
+==========================
+
+The machine that held this run's build folder was later replaced. A clean clone of c93cc46, whose
+RTL, constraints and flow files differ from the release only in a comment of
+``flow/tech_setup.tcl``, ran ``make signoff NUM_CORES=14`` there with an empty build folder. It
+was stopped once the global route stage had ended, to free the machine for a trial of the held
+clock. Its stage tables (``scripts/stage_endpoint_slack.tcl``) and hold buffers against this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - This run
+     - Rebuild
+   * - placement
+     - slack at ``u_window.u_line_write_gate.u_icg/ENA`` (slow), hold buffers
+     - 447.9, 0
+     - 447.9, 0
+   * - clock tree
+     - slack at ``u_window.skid_main[7]/D`` (slow), hold buffers
+     - 330.5, 2,910
+     - 330.5, 2,910
+   * - global route, start
+     - clk_pix setup WNS and TNS, hold WNS and TNS (slow)
+     - -229.0, -3,912.4, -63.1, -2,546.5 (record *Clock routing: layers, a wide rule, balance*)
+     - -229.0, -3,912.4, -63.1, -2,546.5
+   * - global route, end
+     - slack at ``u_window.band[2].data_b[34]/D`` (slow), hold buffers
+     - 183.9, 4,326
+     - 183.9, 4,332
+
+The rebuild repeated the release up to the repair of the global route stage and then parted from
+it by 6 hold buffers. The legalisation after the repair does not repeat exactly, as the record
+*The routed ECO's detailed route, clock repairs and IR* found at 12 threads, and the rebuild's legaliser at first failed to
+place 44 cells there (``DPL-0034``). The release's database is therefore not rebuilt bit for bit
+from the checkout. A rebuild makes a database of its own from that point on, which must pass
+sign-off in its own right. The rebuild took 16 min 58 s for the clock tree and 1 h 15 min for
+global route, beside the trial and a simulation.
+
 Not checked
 ===========
 

@@ -450,3 +450,14 @@ area; the twelve SRAMs add 16,854 um2.
      - 0 markers
      - 43,775 instances, clk_pix spread 201.6 slow, 4,942 hold buffers; three ECO rounds
      - *Release 1.0 run*
+   * - Rebuild on another machine, ``make signoff NUM_CORES=14`` from a clean clone, stopped
+       after global route
+     - c93cc46 (flow files as the release but for a comment)
+     - global route
+     - +18.7
+     - 0
+     - +29.7 (fast +10.0)
+     - 0
+     - not routed
+     - repeats the release up to the repair at global route, then 4,332 hold buffers against 4,326
+     - *Release 1.0 run*
