@@ -34,7 +34,10 @@ of the 12 SRAM clock leads lie in their 40 to 60 ps window. That item stands in 
 with its cause and the attempts made. A clock routed first and held fixed while the signals are
 routed around it kept the spread near 60 ps on extracted wires, but no trial of it has finished
 the global route stage, so it is not in the flow (`runs/clock_routing.rst`). The run took about
-7 h 25 min on 14 threads without its stop, against an aim of 5 hours.
+7 h 25 min on 14 threads without its stop, against an aim of 5 hours. A rebuild from a clean clone
+on another machine repeated this database up to the repair of the global route stage and then
+parted from it by 6 hold buffers, because the legalisation after that repair does not repeat
+exactly, so a rebuild makes a database of its own from there (`runs/release_run.rst`).
 
 The table gives the targets against this run. Figures are from `runs/release_run.rst` and
 `runs/signoff.csv` unless the run column names another record.
