@@ -265,11 +265,13 @@ Part of the setup gain is the estimate itself: the global route's estimate puts 
 Trials of the whole global route stage
 --------------------------------------
 
-Three trials, the one above among them, ran the global route stage (``make do-5_1_grt`` through
-the flow, 6 threads, from the same clock tree database) on a line of the flow that main keeps in
-its history but not in its files (commits 6788177, 8d577eb and 743b2d7, in ``flow/clock_route.tcl``
-and the global route hooks). Each stopped at a new fault, listed here with its fix in the next
-trial:
+Four trials, the one above among them, ran the global route stage (``make do-5_1_grt`` through
+the flow) on a line of the flow that main keeps in its history but not in its files (commits
+6788177, 8d577eb, 743b2d7, 7e57595 and 09911a9, in ``flow/clock_route.tcl`` and the route
+hooks). The first three ran at 6 threads from the clock tree database of 2c198fb, and the fourth
+at 4 threads from the clock tree database of the rebuild in the record *Release 1.0 run*, which
+equals the release's at the endpoints checked there. Each stopped at a new fault, listed here
+with its fix in the next trial:
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +293,16 @@ trial:
      - the legaliser after that repair (DPL-0033, 10 overlaps), resumed from trial 2's clock
        database with the hook's clock steps left out
      - the repair upsized 10 locked registers (SDFHx1 to SDFHx2 and SDFHx4), which then
-       overlapped their neighbours and tap cells. Not fixed. A sink that changes size or place
-       needs its clock net routed again in detail before the detailed route stage holds it, or the
-       sinks must be kept out of sizing.
+       overlapped their neighbours and tap cells. The larger scan flops (SDFHx2 to SDFHx4) are now
+       set dont_use for the stage's repair.
+   * - 4
+     - the start of the detailed route stage: a crash in ``grt::GlobalRouter::mergeSegments``,
+       then ``DRT-0218`` on every clock net
+     - finished the global route stage, the first trial to do so (3 h 22 min at 4 threads: 1 h
+       59 min for the clock's own routes, 8 min for the signals' global route, 1 h 5 min of
+       repair). The flow's check of the global routes crashed with the clock already held, and the
+       router then read the held nets' guides as unconnected. The clock is now held when the
+       detailed route starts, and the held nets' guides are dropped.
 
 Figures of trial 2 up to its stop, slow and fast corner in ps:
 
@@ -320,6 +329,40 @@ and -29.2 ps at 796 endpoints (fast). The balance on the extraction measures eac
 the global route's estimate, which runs 30 to 70 ps late at the leaves, so its sweeps moved the
 spread both ways (62.8 to 92.7 ps) before the changed nets were routed in detail again.
 
+Trial 4 repeated trial 2's clock figures step by step, and its stage ended as follows, against
+the end of the same stage in the rebuild (normal flow, same clock tree database), ps:
+
+.. list-table:: End of the global route stage
+   :header-rows: 1
+
+   * - Figure
+     - clock held fixed (trial 4)
+     - normal flow (rebuild)
+   * - clk_pix register spread, slow and fast
+     - 63.5, 46.9
+     - not measured at this stage
+   * - SRAM clock leads
+     - 12.7 to 54.7, 8 of 12 inside 40 to 60
+     - not measured at this stage
+   * - clk_pix setup WNS (slow)
+     - +89.6
+     - +18.7
+   * - clk_pix hold WNS (slow, fast)
+     - -24.2 at 7 endpoints, -18.2 at 113 (``RSZ-0064``)
+     - +29.7, +10.0
+   * - hold buffers
+     - 4,408
+     - 4,332
+   * - overflow
+     - 0
+     - 0
+
+The held clock keeps its balance through the stage, and setup gains 71 ps, but hold repair
+left 120 endpoints short. Keeping the registers out of upsizing had a side effect:
+the repair sized 19 registers that placement had made SDFHx2 down to SDFHx1
+(``Clock route: 19 cells on clock nets changed master``). Their clock pins lie partly apart
+in the two cells, so their held clock wires may end off the pin.
+
 This is the only structure that has held the balance near 60 ps on routed, extracted clock wires
-with every signal routed around them. It is not in the flow: no trial has finished the global
-route stage, and the detailed route and ECO with the clock held are untried.
+with every signal routed around them. It is not in the flow. No trial has finished the detailed
+route stage with the clock held, and the ECO with the clock held is untried.
