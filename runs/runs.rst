@@ -461,3 +461,13 @@ area; the twelve SRAMs add 16,854 um2.
      - not routed
      - repeats the release up to the repair at global route, then 4,332 hold buffers against 4,326
      - *Release 1.0 run*
+   * - Held clock, whole global route stage, fourth trial
+     - 7e57595, 09911a9 (history only)
+     - global route; the detailed route stage stopped at its start
+     - +89.6
+     - 0
+     - -24.2 (fast -18.2), 120 endpoints
+     - 0
+     - not routed
+     - clk_pix spread 63.5 slow, 46.9 fast; SRAM leads 12.7 to 54.7, 8 of 12 inside; 4,408 hold buffers
+     - *Clock routing: layers, a wide rule, balance*
