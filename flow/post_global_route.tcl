@@ -45,6 +45,12 @@ timing_summary 5_1_grt_attached
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 set ::env(SETUP_SLACK_MARGIN) 15
+
+# Keep the registers at their size
+# Their clock wires are held fixed and the registers locked, and an upsized register overlapped
+# its neighbours in legalisation (DPL-0033), so repair buffers their outputs instead.
+set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+
 global_route -start_incremental
 repair_design_helper
 legalise_repairs

@@ -2,5 +2,12 @@
 
 # Hold the clock nets' wires fixed, as routed at the global route stage, while the signals are
 # routed around them (clock_route.tcl). post_detail_route.tcl puts them back.
+# The flow checks the global routes after this hook, and that check crashed in
+# grt::GlobalRouter::mergeSegments with the clock nets already held, so they are held only when
+# the detailed route starts.
 source $::env(SCL_FLOW)/clock_route.tcl
-set ::clock_route_frozen [clock_route_freeze]
+rename ::detailed_route ::clock_route_detailed_route
+proc ::detailed_route {args} {
+    if {![info exists ::clock_route_frozen]} { set ::clock_route_frozen [clock_route_freeze] }
+    ::clock_route_detailed_route {*}$args
+}
