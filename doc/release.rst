@@ -44,9 +44,9 @@ What is open
      - 201.6 ps slow, 142.5 ps fast, against 60 ps
      - The gated branches' mean arrivals lie up to 150 ps apart as the tree is built, and a
        balance holds only on the route that is kept. A clock routed first and held fixed
-       kept 63.5 ps through the global route stage in one trial, but no trial has finished
-       the detailed route stage with it, so it is not in this release (record *Clock
-       routing: layers, a wide rule, balance*).
+       kept 63.5 ps through the global route stage in one trial, but its detailed route
+       stalled at 72 violations where held M2 clock wires block signal pins, so it is not in
+       this release (record *Clock routing: layers, a wide rule, balance*).
    * - SRAM clock leads
      - 41.4 to 89.8 ps, 5 of 12 within 40 to 60 ps
      - The SRAM gates are chosen at global route on the estimate, which puts the register

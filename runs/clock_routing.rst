@@ -303,6 +303,14 @@ with its fix in the next trial:
        repair). The flow's check of the global routes crashed with the clock already held, and the
        router then read the held nets' guides as unconnected. The clock is now held when the
        detailed route starts, and the held nets' guides are dropped.
+   * - 4, detailed route
+     - stopped by hand after 7 iterations and 51 min at 14 threads, with 72 violations left
+     - the router ran with the clock held (12,400 violations after the first iteration, then
+       2,928, 2,536, 296, 102, 79, 72 and 72) and its memory rose to 44.6 GB of the machine's
+       47 GB, against about 26 GB in the flow. Of the 79 violations in its report after the fifth
+       iteration, 74 involve a held clock net: 70 shorts, 69 of them on M2, between a signal net
+       and a clock leaf net. The signals cannot reach their pins past held M2 clock wires, which
+       the clock's own route laid down before the repair placed and moved cells. Not fixed.
 
 Figures of trial 2 up to its stop, slow and fast corner in ps:
 
@@ -364,5 +372,7 @@ the repair sized 19 registers that placement had made SDFHx2 down to SDFHx1
 in the two cells, so their held clock wires may end off the pin.
 
 This is the only structure that has held the balance near 60 ps on routed, extracted clock wires
-with every signal routed around them. It is not in the flow. No trial has finished the detailed
-route stage with the clock held, and the ECO with the clock held is untried.
+with every signal routed around them. It is not in the flow. Its detailed route does not close:
+the held M2 leaf wires block signal pins (74 of 79 violations), so the clock's leaves would have
+to be routed again with the signals, or held only above M2, which loses part of the balance that
+holding them keeps. The ECO with the clock held is untried.

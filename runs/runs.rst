@@ -463,11 +463,11 @@ area; the twelve SRAMs add 16,854 um2.
      - *Release 1.0 run*
    * - Held clock, whole global route stage, fourth trial
      - 7e57595, 09911a9 (history only)
-     - global route; the detailed route stage stopped at its start
+     - detailed route, stopped by hand at 72 violations after 7 iterations
      - +89.6
      - 0
      - -24.2 (fast -18.2), 120 endpoints
      - 0
-     - not routed
-     - clk_pix spread 63.5 slow, 46.9 fast; SRAM leads 12.7 to 54.7, 8 of 12 inside; 4,408 hold buffers
+     - 72 router violations when stopped
+     - at global route: clk_pix spread 63.5 slow, 46.9 fast; SRAM leads 12.7 to 54.7, 8 of 12 inside; 4,408 hold buffers. Detailed route: 74 of 79 violations against held clock wires, 44.6 GB
      - *Clock routing: layers, a wide rule, balance*

@@ -33,8 +33,9 @@ the clock report: the `clk_pix` registers spread over 201.6 ps against the proje
 of the 12 SRAM clock leads lie in their 40 to 60 ps window. That item stands in `signoff/pending`
 with its cause and the attempts made. A clock routed first and held fixed while the signals are
 routed around it kept the spread near 60 ps on extracted wires, and one trial of it has now
-finished the global route stage (63.5 ps, with 120 hold endpoints left short), but none has
-finished the detailed route stage, so it is not in the flow (`runs/clock_routing.rst`). The run took about
+finished the global route stage (63.5 ps, with 120 hold endpoints left short), but its detailed
+route stalled at 72 violations where held M2 clock wires block signal pins, so it is not in the
+flow (`runs/clock_routing.rst`). The run took about
 7 h 25 min on 14 threads without its stop, against an aim of 5 hours. A rebuild from a clean clone
 on another machine repeated this database up to the repair of the global route stage and then
 parted from it by 6 hold buffers, because the legalisation after that repair does not repeat
