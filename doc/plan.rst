@@ -353,8 +353,9 @@ H-1, to produce output rows H-2 and H-1. The window measures the line period P a
 number of clocks between the first steps of rows H-2 and H-1, the steps that take their
 pixel 0 into the window. P is counted up to 16,384 clocks. Each made row starts P
 clocks after the first step of the row before it, or later when that row's tail or an
-output stall holds it. This pacing keeps the latency of the last two output rows equal
-to that of the others. After made row H+1 the window waits for the next frame.
+output stall holds it. For line periods up to 16,384 clocks, this pacing keeps the
+latency of the last two output rows equal to that of the others. After made row H+1
+the window waits for the next frame.
 
 Pipeline
 ========
@@ -498,10 +499,10 @@ that it has just accepted. With ``quad_ready`` high, ``pix_ready`` is guaranteed
 high through every line when you give 8 or more clocks of horizontal blanking, one clock
 more than the window needs. The 160 clocks of the nominal line leave ample room.
 
-The two made rows take two line periods after row H-1, plus the W + 7 steps of the
-last one. The first pixel of the next frame is taken without ``pix_ready`` falling when
-the vertical blanking is at least two line periods, which the 90 blank lines of 4K120
-exceed by far.
+The two made rows take two line periods after row H-1, or 2 x 16,384 clocks when the
+line period is longer, plus the W + 7 steps of the last one. The first pixel of the
+next frame is taken without ``pix_ready`` falling when the vertical blanking is at least
+two line periods, which the 90 blank lines of 4K120 exceed by far.
 
 Line memories
 =============
