@@ -203,29 +203,171 @@ proc clock_mem_balance {limit} {
     }
 }
 
-# Give each SRAM clock gate the threshold flavour whose clock lead comes nearest the target
+# Return the delay buffers in front of an SRAM clock gate, from the gate back to the tree
+proc sram_delay_chain {gate} {
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match sram_clock_delay_* [$driver getName]]} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Take the delay buffers off an SRAM clock gate and return the tree net that it is back on
+proc sram_delay_remove {gate} {
+    set pin [$gate findITerm CLK]
+    set chain [sram_delay_chain $gate]
+    if {![llength $chain]} { return [$pin getNet] }
+    set tree_net [[[lindex $chain end] findITerm A] getNet]
+    set nets {}
+    foreach buffer $chain { lappend nets [[$buffer findITerm Y] getNet] }
+    $pin disconnect
+    foreach buffer $chain { odb::dbInst_destroy $buffer }
+    foreach net $nets { odb::dbNet_destroy $net }
+    $pin connect $tree_net
+    return $tree_net
+}
+
+# Put a chain of delay buffers in front of an SRAM clock gate, beside the gate
+proc sram_delay_insert {gate master length prefix} {
+    set block [ord::get_db_block]
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    lassign [$gate getLocation] x y
+
+    # Place the chain on the side of the gate away from its SRAM
+    set step [expr {-[$master getWidth]}]
+    set start [expr {$x + $step}]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] < $x} {
+            set step [$master getWidth]
+            set start [expr {$x + [[$gate getMaster] getWidth]}]
+        }
+    }
+    $pin disconnect
+    for {set index 1} {$index <= $length} {incr index} {
+        set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+        set out_net [odb::dbNet_create $block "${prefix}_${index}_net"]
+        $out_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out_net
+        $buffer setLocation [expr {$start + ($index - 1) * $step}] $y
+        $buffer setPlacementStatus PLACED
+        set net $out_net
+    }
+    $pin connect $net
+}
+
+# Return an SRAM's clock lead in ps over the registers that drive it, at the slow corner
+proc sram_lead {sram_name} {
+    sta::worst_slack_cmd max
+    lassign [sram_register_arrival [get_cells $sram_name]] registers count
+    return [expr {$registers - [sram_clock_arrival [get_pins $sram_name/clk]]}]
+}
+
+# Delay each SRAM whose clock leads its registers by more than the window allows
+# The threshold trim of the gate alone left 7 of 12 leads above 60 ps on the release 1.0 run,
+# because the register leaves gain more delay than the short SRAM branches once routed. The
+# gate gets a chain of buffers beside it, and the chain whose lead comes nearest the target is
+# kept. The tree net keeps its route, with a buffer's input in place of the gate's clock pin.
+# Once a pin leaves a net, the extraction has no wire to the pin that takes its place, so every
+# chain, the gate's present one included, is measured in that state, and each is credited with
+# its difference from the present one. A gate with a chain is measured without it too, so that a
+# later round can shorten or drop the chain.
+proc sram_gate_delay {target low high masters most prefix} {
+    set block [ord::get_db_block]
+    set inserted 0
+    dict for {gate_name sram_name} [sram_clock_gates] {
+        set gate [$block findInst $gate_name]
+        set lead [sram_lead $sram_name]
+        set chain [sram_delay_chain $gate]
+        if {$lead >= $low && $lead <= $high} continue
+        if {$lead < $low && ![llength $chain]} continue
+
+        # List the chains to measure, the present one first
+        set present {}
+        if {[llength $chain]} { set present [list [[lindex $chain 0] getMaster] [llength $chain]] }
+        set trials [list $present {}]
+        foreach master_name $masters {
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} { utl::error FLW 989 "No delay buffer master $master_name." }
+            for {set length 1} {$length <= $most} {incr length} { lappend trials [list $master $length] }
+        }
+
+        # Measure each chain against the present one
+        sram_delay_remove $gate
+        set offset ""
+        set best $present
+        set best_lead $lead
+        foreach trial $trials {
+            if {[llength $trial]} { sram_delay_insert $gate {*}$trial ${prefix}_trial }
+            set measured [sram_lead $sram_name]
+            sram_delay_remove $gate
+            if {$offset eq ""} {
+                set offset [expr {$lead - $measured}]
+                continue
+            }
+            set predicted [expr {$measured + $offset}]
+            if {abs($predicted - $target) < abs($best_lead - $target)} {
+                set best $trial
+                set best_lead $predicted
+            }
+        }
+
+        # Build the chain that came nearest
+        set name ${prefix}_[incr inserted]
+        if {[llength $best]} { sram_delay_insert $gate {*}$best $name }
+        puts [format "SRAM clock: %s lead %.1f ps, %s, lead %.1f ps predicted" $sram_name $lead \
+            [expr {[llength $best] ? "[lindex $best 1] x [[lindex $best 0] getName] in front of its gate" : "no delay buffer"}] \
+            $best_lead]
+    }
+}
+
+# Give each SRAM clock gate, and the delay buffers in front of it, the threshold flavours whose
+# clock lead comes nearest the target
 # A swap changes no wire, so this trims the leads on the extraction after the routed ECO.
 proc sram_gate_tune {target} {
     set block [ord::get_db_block]
     dict for {gate_name sram_name} [sram_clock_gates] {
         set gate [$block findInst $gate_name]
-        sta::worst_slack_cmd max
-        lassign [sram_register_arrival [get_cells $sram_name]] registers count
-        set best [eco_current [$gate getMaster]]
+        set chain [sram_delay_chain $gate]
+        set chain_masters [lmap buffer $chain { [$buffer getMaster] getName }]
+        set chain_flavours [expr {[llength $chain] ? {SL L R} : {{}}}]
+        set best [list [eco_current [$gate getMaster]] ""]
         set best_lead ""
         foreach flavour {SL L R} {
             set master [eco_flavour [$gate getMaster] $flavour]
             if {$master ne "NULL"} { $gate swapMaster $master }
-            sta::worst_slack_cmd max
-            set lead [expr {$registers - [sram_clock_arrival [get_pins $sram_name/clk]]}]
-            if {$best_lead eq "" || abs($lead - $target) < abs($best_lead - $target)} {
-                set best $flavour
-                set best_lead $lead
+            foreach chain_flavour $chain_flavours {
+                foreach buffer $chain master_name $chain_masters {
+                    set original [[ord::get_db] findMaster $master_name]
+                    set swapped [expr {$chain_flavour eq "" ? "NULL" : [eco_flavour $original $chain_flavour]}]
+                    $buffer swapMaster [expr {$swapped eq "NULL" ? $original : $swapped}]
+                }
+                set lead [sram_lead $sram_name]
+                if {$best_lead eq "" || abs($lead - $target) < abs($best_lead - $target)} {
+                    set best [list $flavour $chain_flavour]
+                    set best_lead $lead
+                }
             }
         }
-        set master [eco_flavour [$gate getMaster] $best]
+        lassign $best flavour chain_flavour
+        set master [eco_flavour [$gate getMaster] $flavour]
         if {$master ne "NULL"} { $gate swapMaster $master }
-        puts [format "SRAM clock: %s gate %s, lead %.1f ps" $sram_name $best $best_lead]
+        foreach buffer $chain master_name $chain_masters {
+            set original [[ord::get_db] findMaster $master_name]
+            set swapped [expr {$chain_flavour eq "" ? "NULL" : [eco_flavour $original $chain_flavour]}]
+            $buffer swapMaster [expr {$swapped eq "NULL" ? $original : $swapped}]
+        }
+        puts [format "SRAM clock: %s gate %s%s, lead %.1f ps" $sram_name $flavour \
+            [expr {[llength $chain] ? ", [llength $chain] delay buffers $chain_flavour" : ""}] [sram_lead $sram_name]]
     }
 }
 

@@ -71,6 +71,11 @@ if {$::env(SCL_ECO_ROUND) == 1} {
     timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)_clock
 }
 
+# Delay the SRAMs that lead their registers by more than 60 ps
+source $::env(SCL_FLOW)/clock_eco.tcl
+sram_gate_delay 50.0 40.0 60.0 {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R} 3 sram_clock_delay_$::env(SCL_ECO_ROUND)
+sram_clock_report
+
 # Split the long wires whose far loads break the slew limit
 # A wire repeater of repair_design drove 127 um to one inverter, whose input read 439 ps of slew
 # on the extraction against the limit of 320 ps, and repair_design, which buffers by its own wire

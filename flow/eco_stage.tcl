@@ -45,9 +45,9 @@ timing_summary 5_2_route_eco$::env(SCL_ECO_ROUND)
 orfs_write_db $::env(RESULTS_DIR)/$::env(SCL_ECO_OUT)
 
 # List what is left for the next round to mend
-# A miss of setup or hold at either corner, a slew or capacitance violator, or a clk_pix port
-# register further than 45 ps from the mean at either corner is left. Sign-off's port skew limit
-# read 46.3 ps on this design. The reset synchroniser's first stage is left out, since its port
+# A miss of setup or hold at either corner, a slew or capacitance violator, a clk_pix port
+# register further than 45 ps from the mean at either corner, or an SRAM clock lead that a delay
+# chain can mend is left. Sign-off's port skew limit read 46.3 ps on this design. The reset synchroniser's first stage is left out, since its port
 # path is timed without clock latency. The next round is passed over when the file holds the one
 # word clean, and the round after it then too.
 set open {}
@@ -82,6 +82,13 @@ dict for {name pin} [port_clock_registers] {
     if {abs($offset) > 45.0} { lappend open [format "port register %s %+.1f ps off the mean" $name $offset] }
 }
 if {$ports == 0} { utl::error FLW 973 "No clk_pix port registers found." }
+dict for {gate_name sram_name} [sram_clock_gates] {
+    set lead [sram_lead $sram_name]
+    set chain [sram_delay_chain [[ord::get_db_block] findInst $gate_name]]
+    if {$lead > 60.0 || ($lead < 40.0 && [llength $chain])} {
+        lappend open [format "SRAM clock lead %s %.1f ps, outside 40 to 60 ps" $sram_name $lead]
+    }
+}
 set stream [open $::env(RESULTS_DIR)/5_2_route_eco$::env(SCL_ECO_ROUND)_open.txt w]
 if {[llength $open]} {
     puts $stream [join $open "\n"]
