@@ -1160,6 +1160,9 @@ and M3 through many vias and gain about 90 ps, while the short SRAM branches gai
 before its arrival is measured. Since the gates hang on nets that also clock registers,
 each choice moves the others' targets by a few picoseconds, and two sweeps do not always
 settle all twelve inside 40 to 60 ps.
+The routed ECO therefore puts a chain of one to three ``BUFx4`` cells in front of the gate of
+any SRAM that still leads by more than 60 ps, and trims the flavours of the gate and its chain
+on each round's extraction.
 
 The tree builder clusters sinks inside the regions of its H-tree. A gated branch whose
 registers lie in several pin channels then got leaves whose sinks were up to 117 um

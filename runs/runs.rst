@@ -471,3 +471,14 @@ area; the twelve SRAMs add 16,854 um2.
      - 72 router violations when stopped
      - at global route: clk_pix spread 63.5 slow, 46.9 fast; SRAM leads 12.7 to 54.7, 8 of 12 inside; 4,408 hold buffers. Detailed route: 74 of 79 violations against held clock wires, 44.6 GB
      - *Clock routing: layers, a wide rule, balance*
+   * - SRAM clock delay in the routed ECO, ``make signoff NUM_CORES=14`` from the rebuild's
+       global route, stopped in the second ECO round when the session ended
+     - e624894 (detailed route at cbb2d71, same flow files)
+     - second ECO round
+     - -3.0 (end of round 1)
+     - -3.0
+     - +16.0 (fast -5.4, 5 endpoints)
+     - 0
+     - 0 router violations after round 1
+     - SRAM leads 40.7 to 54.7 with 10 of 12 inside after round 1, against 5 of 12 on the release; 4,896 hold buffers
+     - *SRAM clock delay in routed ECO*

@@ -1,0 +1,138 @@
+===============================
+SRAM clock delay in routed ECO
+===============================
+
+On the release 1.0 database the SRAM clock leads were 41.4 to 89.8 ps, with 5 of 12 inside the
+40 to 60 ps window of the specification (*Clocks*, *SRAM clocks*). Seven SRAMs were clocked too
+early. The routed ECO could only trim the flavour of each SRAM's clock gate, and even the
+slowest flavour left those leads above 60 ps. The cause is known from earlier records. Once the
+clock is routed, the register leaves on M2 and M3 gain more delay than the short SRAM branches.
+
+The ECO now puts a chain of one to three ``BUFx4`` cells in front of the clock gate of each
+SRAM whose lead is above 60 ps (``sram_gate_delay`` in ``flow/clock_eco.tcl``, commit e624894).
+The chain stands beside the gate, so the tree net keeps its route, and only a buffer's input
+takes the place of the gate's clock pin. Each chain (SL, L or R, one to three long) is measured
+on the round's starting extraction. Once a pin leaves a net, that extraction has no wire to the
+pin that takes its place, so each chain is credited with its difference from the gate's present
+state in the same condition. The flavour trim after the round's route now also tries the
+chain's flavour with the gate's. An SRAM lead that a chain can mend, above the window or below
+it with a chain in place, is listed for the next round.
+
+The run
+=======
+
+The run started from the global route database of the rebuild of c93cc46 in *Release 1.0
+run*, copied with its build folder into a clone of cbb2d71. That commit has the same flow
+files, so ``make route NUM_CORES=14`` ran only the detailed route (1 h 32 min, 0 violations).
+The clone was then moved to e624894 and ``make signoff NUM_CORES=14`` went on from the ECO. The
+session's time ran out during the second round, so this database was not signed off.
+
+First round, ps at the slow corner. The lead before is read on the pre-ECO extraction after
+the round has resized the gates to ``ICGx4``. The predicted lead is the chain step's. The other
+three SRAMs lay at 60 ps or less and got no chain, and the step does not print their leads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lead before
+     - Chain
+     - Predicted
+     - Routed and extracted
+     - After the flavour trim
+   * - ``u_inter_band0``
+     - 75.2
+     - 3 x SL
+     - 49.6
+     - 33.1
+     - 41.5
+   * - ``u_inter_band1``
+     - 60 or less
+     - none
+     -
+     - 54.7
+     - 54.7
+   * - ``u_inter_band2``
+     - 108.0
+     - 2 x R
+     - 51.7
+     - 29.5
+     - 50.2
+   * - ``u_line0_band0``
+     - 79.1
+     - 2 x R
+     - 50.3
+     - 17.3
+     - 49.4
+   * - ``u_line0_band1``
+     - 71.2
+     - 2 x SL
+     - 50.6
+     - 40.3
+     - 21.0
+   * - ``u_line0_band2``
+     - 86.2
+     - 2 x SL
+     - 53.1
+     - 53.3
+     - 52.0
+   * - ``u_line1_band0``
+     - 84.2
+     - 2 x R
+     - 50.7
+     - 17.9
+     - 50.0
+   * - ``u_line1_band1``
+     - 77.1
+     - 2 x SL
+     - 53.0
+     - 40.6
+     - 21.3
+   * - ``u_line1_band2``
+     - 88.3
+     - 2 x SL
+     - 53.7
+     - 53.6
+     - 52.3
+   * - ``u_line2_band0``
+     - 84.0
+     - 3 x SL
+     - 49.0
+     - 32.2
+     - 40.7
+   * - ``u_line2_band1``
+     - 60 or less
+     - none
+     -
+     - 53.8
+     - 53.8
+   * - ``u_line2_band2``
+     - 60 or less
+     - none
+     -
+     - 58.9
+     - 41.5
+
+After the trim, 10 of 12 leads lie inside 40 to 60 ps (40.7 to 54.7), against 5 of 12 on the
+release. The prediction ran up to 33 ps high, because the chain's own nets have no wire in the
+extraction that the step reads and the legaliser placed some chain cells a few sites away.
+The trim closed that gap where the flavours reach. The two band-1 line SRAMs left the window in
+the same stage: the port branch trim, which runs before the SRAM trim, made their registers
+27.9 ps earlier (408.4 to 380.5 ps), and their chains were already in the fastest flavour.
+Both were listed for the second round, whose chain step chose one ``BUFx4`` in SL for each in
+place of two.
+
+Round 1 ended with clk_pix setup -3.0 ps at one endpoint (slow) and hold -5.4 ps at 5 endpoints
+(fast), and 13 slew items, where the release run's first round left 69 items. It inserted 575 hold buffers
+and split 106 long wires, and routed 1,646 nets again from their guides with the rest of the
+block. The round took 1 h 37 min, 1 h 27 min of it in the detailed route.
+
+Not done
+========
+
+- The second round, its extraction and the sign-off of this database: the session ended first.
+- The clk_pix register spread was not measured on this run. The chains add delay only in front
+  of SRAM clock gates, so they do not move the registers.
+- The read paths of the delayed SRAMs lose the lead that the chains take away (up to 58 ps
+  here). No SRAM read path was among the setup misses at the end of the first round (the one
+  miss is a clock gate enable), and sign-off has not judged them.

@@ -35,7 +35,11 @@ with its cause and the attempts made. A clock routed first and held fixed while 
 routed around it kept the spread near 60 ps on extracted wires, and one trial of it has now
 finished the global route stage (63.5 ps, with 120 hold endpoints left short), but its detailed
 route stalled at 72 violations where held M2 clock wires block signal pins, so it is not in the
-flow (`runs/clock_routing.rst`). The run took about
+flow (`runs/clock_routing.rst`). Since the release, the routed ECO puts a chain of one to three
+`BUFx4` in front of the clock gate of each SRAM that leads its registers by more than 60 ps
+(e624894). On a run from the rebuild's global route this brought 10 of the 12 SRAM leads inside
+the window (40.7 to 54.7 ps) after the first ECO round. That run was stopped in its second round,
+before sign-off, so the table below still gives the release database (`runs/sram_clock_delay.rst`). The run took about
 7 h 25 min on 14 threads without its stop, against an aim of 5 hours. A rebuild from a clean clone
 on another machine repeated this database up to the repair of the global route stage and then
 parted from it by 6 hold buffers, because the legalisation after that repair does not repeat
