@@ -114,9 +114,14 @@ three SRAMs lay at 60 ps or less and got no chain, and the step does not print t
      - 41.5
 
 After the trim, 10 of 12 leads lie inside 40 to 60 ps (40.7 to 54.7), against 5 of 12 on the
-release. The prediction ran up to 33 ps high, because the chain's own nets have no wire in the
-extraction that the step reads and the legaliser placed some chain cells a few sites away.
-The trim closed that gap where the flavours reach. The two band-1 line SRAMs left the window in
+release. The extracted leads came 22 to 33 ps below the prediction for the R chains and 0 to
+17 ps below it for the SL chains. The chain cells stand within 1.5 um of their gates, so their
+own wires are short. The likely cause, not traced, is the input slew of each chain's first
+buffer. In the state that the step measures, that pin has no node on the tree net, whose wire
+to the gates runs about 40 um (``delaynet_36_clk_pix`` feeds four of the chains), so the buffer
+sees the driver's sharp slew, and the R flavour's delay rises most with slew. A chain placed
+after the gate, where the wire to the SRAM clock pin is short, would leave the tree net's
+extraction whole. It was not tried. The flavour trim closed the gap where the flavours reach. The two band-1 line SRAMs left the window in
 the same stage: the port branch trim, which runs before the SRAM trim, made their registers
 27.9 ps earlier (408.4 to 380.5 ps), and their chains were already in the fastest flavour.
 Both were listed for the second round, whose chain step chose one ``BUFx4`` in SL for each in
