@@ -226,7 +226,13 @@ proc sram_delay_remove {gate} {
     if {![llength $chain]} { return [$pin getNet] }
     set tree_net [[[lindex $chain end] findITerm A] getNet]
     set nets {}
-    foreach buffer $chain { lappend nets [[$buffer findITerm Y] getNet] }
+    foreach buffer $chain {
+        set net [[$buffer findITerm Y] getNet]
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            utl::error FLW 990 "The delay chain net [$net getName] drives more than the chain."
+        }
+        lappend nets $net
+    }
     $pin disconnect
     foreach buffer $chain { odb::dbInst_destroy $buffer }
     foreach net $nets { odb::dbNet_destroy $net }

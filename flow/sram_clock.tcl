@@ -43,7 +43,9 @@ proc sram_register_arrival {sram} {
 }
 
 # List the clk_pix tree nets above the clock gates, each with its driver and arrival
-# Only buffers are followed, so that no SRAM ends up behind another enable.
+# Only buffers are followed, so that no SRAM ends up behind another enable. The delay chains in
+# front of SRAM clock gates are left out, since the ECO rebuilds them. A port branch gate hung on
+# a chain net in the second ECO round lost its clock when the chain was rebuilt.
 proc sram_clock_tree_nets {} {
     sta::worst_slack_cmd max
     set block [ord::get_db_block]
@@ -56,6 +58,7 @@ proc sram_clock_tree_nets {} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            if {[string match sram_clock_delay_* [$inst getName]]} continue
             set output [$inst findITerm Y]
             if {[$output getNet] eq "NULL"} continue
             set arrival [sram_clock_arrival [get_pins [$inst getName]/Y]]
