@@ -51,9 +51,9 @@ What is open
      - 41.4 to 89.8 ps, 5 of 12 within 40 to 60 ps
      - The SRAM gates are chosen at global route on the estimate, which puts the register
        leaves 30 to 70 ps later than their extraction. Every SRAM path meets setup and hold at
-       sign-off. A later flow (e624894) delays the early SRAMs by buffers in the
-       routed ECO and reached 10 of 12 after one round, on a run not signed off (record *SRAM
-       clock delay in routed ECO*).
+       sign-off. A later flow delays the early SRAMs by buffers in the routed ECO
+       and brought all 12 inside, on a run that failed sign-off for a fault of that step, since
+       mended and not yet run (record *SRAM clock delay in routed ECO*).
    * - Run time
      - about 7 h 25 min on 14 threads, against an aim of 5 hours
      - Three ECO rounds, each routing the whole block again from its guides. A route of the

@@ -472,13 +472,13 @@ area; the twelve SRAMs add 16,854 um2.
      - at global route: clk_pix spread 63.5 slow, 46.9 fast; SRAM leads 12.7 to 54.7, 8 of 12 inside; 4,408 hold buffers. Detailed route: 74 of 79 violations against held clock wires, 44.6 GB
      - *Clock routing: layers, a wide rule, balance*
    * - SRAM clock delay in the routed ECO, ``make signoff NUM_CORES=14`` from the rebuild's
-       global route, stopped in the second ECO round when the session ended
+       global route
      - e624894 (detailed route at cbb2d71, same flow files)
-     - second ECO round
-     - -3.0 (end of round 1)
-     - -3.0
-     - +16.0 (fast -5.4, 5 endpoints)
+     - sign-off, SIGNOFF FAIL (22 passed, 6 failed)
+     - +9.7
      - 0
-     - 0 router violations after round 1
-     - SRAM leads 40.7 to 54.7 with 10 of 12 inside after round 1, against 5 of 12 on the release; 4,896 hold buffers
+     - +21.8 (fast +3.6)
+     - 0
+     - 0 router violations after each round
+     - SRAM leads 42.2 to 58.6, all 12 inside; clk_pix spread 202.8 slow; 4,938 hold buffers; two ECO rounds; a port gate left without clock by the chain step fails five checks
      - *SRAM clock delay in routed ECO*

@@ -25,7 +25,8 @@ The run started from the global route database of the rebuild of c93cc46 in *Rel
 run*, copied with its build folder into a clone of cbb2d71. That commit has the same flow
 files, so ``make route NUM_CORES=14`` ran only the detailed route (1 h 32 min, 0 violations).
 The clone was then moved to e624894 and ``make signoff NUM_CORES=14`` went on from the ECO. The
-session's time ran out during the second round, so this database was not signed off.
+second round left nothing to mend, so the third was passed over, and the run went on to fill,
+the final report and sign-off.
 
 First round, ps at the slow corner. The lead before is read on the pre-ECO extraction after
 the round has resized the gates to ``ICGx4``. The predicted lead is the chain step's. The other
@@ -127,17 +128,112 @@ the same stage: the port branch trim, which runs before the SRAM trim, made thei
 Both were listed for the second round, whose chain step chose one ``BUFx4`` in SL for each in
 place of two.
 
+After the second round's route and trim every lead lay inside the window:
+
+.. list-table:: SRAM clock leads at the end of the second ECO round, slow corner, ps
+   :header-rows: 1
+
+   * - SRAM
+     - Gate
+     - Chain
+     - Lead
+   * - ``u_inter_band0``
+     - SL
+     - 3 x SL
+     - 43.0
+   * - ``u_inter_band1``
+     - L
+     - none
+     - 54.0
+   * - ``u_inter_band2``
+     - R
+     - 2 x SL
+     - 54.8
+   * - ``u_line0_band0``
+     - L
+     - 2 x SL
+     - 50.9
+   * - ``u_line0_band1``
+     - SL
+     - 1 x SL
+     - 46.3
+   * - ``u_line0_band2``
+     - SL
+     - 2 x L
+     - 52.0
+   * - ``u_line1_band0``
+     - L
+     - 2 x SL
+     - 51.5
+   * - ``u_line1_band1``
+     - SL
+     - 1 x SL
+     - 46.9
+   * - ``u_line1_band2``
+     - SL
+     - 2 x L
+     - 52.3
+   * - ``u_line2_band0``
+     - SL
+     - 3 x SL
+     - 42.2
+   * - ``u_line2_band1``
+     - L
+     - none
+     - 53.1
+   * - ``u_line2_band2``
+     - L
+     - none
+     - 58.6
+
+The second round added 49 hold buffers, split 13 long wires, took out 7 hold buffers and routed
+197 nets again with the block. It ended with clk_pix setup +9.7 ps (slow) and hold +21.8 ps
+(slow) and +3.6 ps (fast), and left nothing for a third round.
+
 Round 1 ended with clk_pix setup -3.0 ps at one endpoint (slow) and hold -5.4 ps at 5 endpoints
 (fast), and 13 slew items, where the release run's first round left 69 items. It inserted 575 hold buffers
 and split 106 long wires, and routed 1,646 nets again from their guides with the rest of the
 block. The round took 1 h 37 min, 1 h 27 min of it in the detailed route.
 
+Sign-off of this database
+=========================
+
+The project's clock report on the final database passes all twelve SRAM leads (42.2 to 58.6 ps,
+window 40 to 60 ps) and the clk_mem columns (3.0 ps slow, 0.6 ps fast). The clk_pix register
+spread stays at 202.8 ps (slow) and 143.6 ps (fast) against 60 ps. Setup and hold pass at every
+corner (setup +9.7 ps, hold +3.6 ps).
+
+``signoff`` gave SIGNOFF FAIL (22 passed, 6 failed), and the scan flush failed. One fault of
+the new step explains five of the six: the clock pin of ``u_window.u_skid_spare_gate.u_icg`` is
+undriven, so its 22 ``skid_spare`` registers have no clock::
+
+    FAIL  structure    fail undriven: 1 undriven nets and pins ...: u_window.u_skid_spare_gate.u_icg.CLK
+    FAIL  crossings    fail clocked/func: 22 registers whose clock pin can switch and takes no clock of the SDC
+    FAIL  equiv        fail clocks: 22 of 8257 registers' clocks and edges differ from the synthesised netlist
+    FAIL  constrained  fail registers: 22 registers are clocked in no mode
+    FAIL  gatesim      fail final/test=images: ... quad mismatch at case edges frame 1 row 0 column 0
+
+In the second round, the port register step hung that gate on ``sram_clock_delay_1_4_2_net``,
+a net of the chain in front of the ``u_line0_band1`` gate (log of round 2: ``Port clock: gate
+u_window.u_skid_spare_gate.u_icg on sram_clock_delay_1_4_2_net``). The chain step then rebuilt
+that chain and destroyed its nets, and the gate's clock pin went with them. The tree nets that
+the SRAM and port gates choose from now leave the chains out, and the chain step stops with an
+error where a chain net drives anything but the chain. That fix has not been run through the
+ECO yet. The mended step ran without error in a scratch session on the rebuild's global route
+database with the flow's estimate, inserting chains, trimming them and taking them out again,
+and that error has not yet been seen to fire.
+
+The sixth, ``rtl``, reported 308 registers whose next state differs from the RTL, nearly all
+in ``u_axial``, and 114 RTL registers without a partner in the netlist. Its point list marks
+most of them unmatched. ``equiv`` found the final netlist equal to the synthesised one but for
+the 22 clocks above. Whether the undriven clock or the register matching of this version of
+the command causes it was not traced. This database is not a result of record.
+
 Not done
 ========
 
-- The second round, its extraction and the sign-off of this database: the session ended first.
-- The clk_pix register spread was not measured on this run. The chains add delay only in front
-  of SRAM clock gates, so they do not move the registers.
+- A run of the ECO with the fix above, and its sign-off.
+- The cause of the ``rtl`` failure.
 - The read paths of the delayed SRAMs lose the lead that the chains take away (up to 58 ps
   here). No SRAM read path was among the setup misses at the end of the first round (the one
   miss is a clock gate enable), and sign-off has not judged them.

@@ -37,9 +37,11 @@ finished the global route stage (63.5 ps, with 120 hold endpoints left short), b
 route stalled at 72 violations where held M2 clock wires block signal pins, so it is not in the
 flow (`runs/clock_routing.rst`). Since the release, the routed ECO puts a chain of one to three
 `BUFx4` in front of the clock gate of each SRAM that leads its registers by more than 60 ps
-(e624894). On a run from the rebuild's global route this brought 10 of the 12 SRAM leads inside
-the window (40.7 to 54.7 ps) after the first ECO round. That run was stopped in its second round,
-before sign-off, so the table below still gives the release database (`runs/sram_clock_delay.rst`). The run took about
+(e624894). On a run from the rebuild's global route all 12 SRAM leads came inside the window
+(42.2 to 58.6 ps) in two ECO rounds. That run failed sign-off, because the step rebuilt a chain
+whose net a port branch gate had been hung on, and left that gate without a clock. The fix
+(the tree nets offered to the gates leave the chains out) has not been run yet, so the table
+below still gives the release database (`runs/sram_clock_delay.rst`). The run took about
 7 h 25 min on 14 threads without its stop, against an aim of 5 hours. A rebuild from a clean clone
 on another machine repeated this database up to the repair of the global route stage and then
 parted from it by 6 hold buffers, because the legalisation after that repair does not repeat
